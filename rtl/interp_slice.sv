@@ -145,6 +145,7 @@ module interp_slice (
   logic [1:0][3:0]  rd_phase;
   logic [1:0]       rd_active;
   logic [15:0]      forward_value;
+  logic             forward_keep;
   logic             forward_early;
   logic [1:0][1:0]  advance;
   logic [1:0][11:0] write_offset;
@@ -180,7 +181,8 @@ module interp_slice (
       rd_phase      <= cap_phase;
       for (int b = 0; b < 2; b++)
         rd_active[b] <= cap_weight[b] != 16'd0;
-      forward_value <= tap_keep(write_data[17:16], 1'b1, parity) ? write_data[15:0] : 16'd0;
+      forward_value <= write_data[15:0];
+      forward_keep  <= tap_keep(write_data[17:16], 1'b1, parity);
       forward_early <= tap_early(write_data[17], 1'b1, parity);
     end
     if (rst)
@@ -192,7 +194,12 @@ module interp_slice (
   // an advance of 2, or the forwarded write, and loads tap t + 3. Beam 1 is still read by the
   // multipliers in cycle 1, so the shift must not move earlier. An advance of 3 (never a legal
   // step) takes the forwarded word into both reused taps.
+  //
+  // A tap that must read as zero keeps its word and clears its keep bit, and the operand select
+  // drops it. Zeroing the words themselves took a LUT per bit, because each tap's clear is its own
+  // reset net and small reset groups must go into the logic for the placer.
   logic [1:0][3:0][15:0] window;
+  logic [1:0][3:0]       keep;
   logic [1:0]            win_valid;
   logic [1:0]            tap2_early;
   logic [1:0][17:0]      read_word;
@@ -201,6 +208,7 @@ module interp_slice (
   logic [1:0][1:0]       reuse_clear;
   logic [1:0][1:0]       reuse_forward;
   logic [1:0][1:0][15:0] reuse_next;
+  logic [1:0][1:0]       reuse_keep;
 
   assign read_word[0] = read_a;
   assign read_word[1] = read_b;
@@ -215,25 +223,33 @@ module interp_slice (
       end
       reuse_next[b][0] = reuse_forward[b][0] ? forward_value : window[b][1];
       reuse_next[b][1] = reuse_forward[b][1] ? forward_value : cycle[1] ? window[b][2] : window[b][3];
+      reuse_keep[b][0] = reuse_forward[b][0] ? forward_keep : keep[b][1];
+      reuse_keep[b][1] = reuse_forward[b][1] ? forward_keep : cycle[1] ? keep[b][2] : keep[b][3];
     end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++)
-      for (int k = 0; k < 2; k++)
-        if (reuse_clear[b][k])
-          window[b][k] <= 16'd0;
-        else if (reuse_load[b][k])
+      for (int k = 0; k < 2; k++) begin
+        if (reuse_load[b][k])
           window[b][k] <= reuse_next[b][k];
+        if (reuse_clear[b][k])
+          keep[b][k] <= 1'b0;
+        else if (reuse_load[b][k])
+          keep[b][k] <= reuse_keep[b][k];
+      end
 
     if (cycle[1])
       for (int b = 0; b < 2; b++) begin
-        window[b][2] <= tap_keep(read_word[b][17:16], rd_inside[b][2], parity) ? read_word[b][15:0] : 16'd0;
+        window[b][2]  <= read_word[b][15:0];
+        keep[b][2]    <= tap_keep(read_word[b][17:16], rd_inside[b][2], parity);
         tap2_early[b] <= tap_early(read_word[b][17], rd_inside[b][2], parity);
       end
 
     if (cycle[2]) begin
-      for (int b = 0; b < 2; b++)
-        window[b][3] <= tap_keep(read_word[b][17:16], rd_inside[b][3], parity) ? read_word[b][15:0] : 16'd0;
+      for (int b = 0; b < 2; b++) begin
+        window[b][3] <= read_word[b][15:0];
+        keep[b][3]   <= tap_keep(read_word[b][17:16], rd_inside[b][3], parity);
+      end
       win_valid <= rd_valid;
     end
     if (rst)
@@ -305,37 +321,49 @@ module interp_slice (
   // each step can span the distance between a slice's record and its multipliers.
   logic [1:0][17:0] interpolated;
   logic [3:0]       lookup_phase;
-  logic [3:0][15:0] coef;
+  logic [3:0][17:0] coef;
+  logic [1:0][3:0]  use_tap;
+  logic [3:0][15:0] tap_word;
   logic [3:0][17:0] mult_a, mult_b;
   logic [3:0][35:0] product;
 
   // Multipliers 2 and 3 form the rounding constant 1 x 2^15 in the apodization slot, so the
-  // tap sum adders can round both apodization products
+  // tap sum adders can round both apodization products. Cycle 2 looks up phase 15, never a delay
+  // phase, whose table entry is that constant for taps 2 and 3 and zero for taps 0 and 1, where
+  // the weights are added in. A constant forced in at the operand register would be a small reset
+  // group, which the placer cannot take.
+  function automatic logic [17:0] coef_word(input logic [3:0] lookup, input int tap);
+    if (lookup == 4'hf)
+      return tap < 2 ? 18'd0 : 18'h08000;
+    return widen(interp_coef(lookup, 2'(tap)));
+  endfunction
+
   always_ff @(posedge clk) begin
     if (cycle[0])
       lookup_phase <= rd_phase[0];
     else if (cycle[1])
       lookup_phase <= rd_phase[1];
+    else
+      lookup_phase <= 4'hf;
     for (int j = 0; j < 4; j++) begin
-      coef[j] <= interp_coef(lookup_phase, 2'(j));
-      if (cycle[1])
-        mult_b[j] <= j < 2 ? {2'b00, weight_delayed[j]} : 18'h08000;
-      else
-        mult_b[j] <= widen(coef[j]);
+      coef[j] <= coef_word(lookup_phase, j);
+      mult_b[j] <= coef[j] | (j < 2 && cycle[1] ? {2'b00, weight_delayed[j % 2]} : 18'd0);
     end
   end
 
-  // A tap r enters as 2r + 1. Every phase's coefficients sum to 16384 (all are zero above
-  // phase 9), so the four products add up to 2v + 16384, and bits 15 and up of that sum are
-  // v rounded at bit 14 with no increment.
+  // A tap r enters as 2r + 1, and a dropped tap as 1. Every phase's coefficients sum to 16384
+  // (all are zero above phase 9), so the four products add up to 2v + 16384, and bits 15 and up
+  // of that sum are v rounded at bit 14 with no increment.
   always_comb
-    for (int j = 0; j < 4; j++)
-      if (cycle[0])
-        mult_a[j] = {window[0][j][15], window[0][j], 1'b1};
-      else if (cycle[1])
-        mult_a[j] = {window[1][j][15], window[1][j], 1'b1};
+    for (int j = 0; j < 4; j++) begin
+      for (int b = 0; b < 2; b++)
+        use_tap[b][j] = cycle[b] && keep[b][j];
+      tap_word[j] = use_tap[0][j] ? window[0][j] : use_tap[1][j] ? window[1][j] : 16'd0;
+      if (cycle[2] && j < 2)
+        mult_a[j] = interpolated[j % 2];
       else
-        mult_a[j] = j < 2 ? interpolated[j] : 18'd1;
+        mult_a[j] = {tap_word[j][15], tap_word[j], 1'b1};
+    end
 
   for (genvar j = 0; j < 4; j++) begin : g_mult
     slice_mult multiplier (

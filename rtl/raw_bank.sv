@@ -29,20 +29,26 @@ module raw_bank (
   logic [10:0] write_addr;
   logic [11:0] write_data;
 
+  // The address counter restarts on every shot start, frozen or not, so that its reset is the one
+  // net shared by all banks rather than a small reset group per bank
   always_ff @(posedge clk) begin
     write_enable <= 1'b0;
     if (phase[2]) begin
+      if (shot_start) begin
+        count      <= 11'd1;
+        write_addr <= '0;
+      end else if (writing) begin
+        count      <= count + 11'd1;
+        write_addr <= count;
+      end
+
       if (shot_start && !frozen) begin
         writing      <= 1'b1;
         raw_now      <= raw_shot;
-        count        <= 11'd1;
         write_enable <= 1'b1;
-        write_addr   <= '0;
         write_data   <= x;
       end else if (writing) begin
-        count        <= count + 11'd1;
         write_enable <= 1'b1;
-        write_addr   <= count;
         write_data   <= x;
         if (count == 11'd2047) begin
           writing <= 1'b0;
