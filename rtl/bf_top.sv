@@ -176,6 +176,7 @@ module bf_top (
   logic [1:0][319:0]  focus_index;
   logic [1:0][127:0]  focus_phase;
   logic [1:0][511:0]  focus_weight;
+  logic [1:0][31:0]   focus_active;
 
   for (genvar b = 0; b < 2; b++) begin : g_focus
     focus_beam focus (
@@ -184,7 +185,7 @@ module bf_top (
       .read_half(beam_read_half[b]), .load(beam_load[b]), .loaded(beam_loaded[b]), .start(beam_start[b]),
       .present_mask(beam_present[b]), .lead(beam_lead[b]),
       .out_valid(focus_valid[b]), .out_sample(focus_sample[b]), .out_index(focus_index[b]),
-      .out_phase(focus_phase[b]), .out_weight(focus_weight[b]), .out_late(focus_late[b]),
+      .out_phase(focus_phase[b]), .out_weight(focus_weight[b]), .out_active(focus_active[b]), .out_late(focus_late[b]),
       .clamped(beam_clamped[b])
     );
   end
@@ -200,11 +201,13 @@ module bf_top (
     logic [1:0][9:0]  index;
     logic [1:0][3:0]  delay_phase;
     logic [1:0][15:0] weight;
+    logic [1:0]       active;
 
     for (genvar b = 0; b < 2; b++) begin : g_beam
       assign index[b]       = focus_index[b][10*c +: 10];
       assign delay_phase[b] = focus_phase[b][4*c +: 4];
       assign weight[b]      = focus_weight[b][16*c +: 16];
+      assign active[b]      = focus_active[b][c];
       assign sum_in[b][c]   = apod[c][b];
     end
 
@@ -212,7 +215,7 @@ module bf_top (
       .clk(clk_dp), .rst(dp_rst), .phase(dp_phase),
       .rec_we(rec_we[c]), .rec_addr(rec_addr[c]), .rec_wdata(rec_wdata[c]), .shot_parity(shot_parity),
       .beam_valid(focus_valid), .beam_sample(focus_sample), .beam_index(index), .beam_phase(delay_phase),
-      .beam_weight(weight), .line_clear(beam_start),
+      .beam_weight(weight), .beam_active(active), .line_clear(beam_start),
       .apod_valid(apod_valid[c]), .apod(apod[c]), .early(slice_early[c])
     );
   end

@@ -42,6 +42,7 @@ module focus_beam (
   output logic [319:0] out_index,
   output logic [127:0] out_phase,
   output logic [511:0] out_weight,
+  output logic [31:0]  out_active,
   output logic         out_late,
   output logic         clamped
 );
@@ -409,7 +410,8 @@ module focus_beam (
       .flagged       (flagged[c]),
       .out_index     (out_index[10 * c +: 10]),
       .out_phase     (out_phase[4 * c +: 4]),
-      .out_weight    (out_weight[16 * c +: 16])
+      .out_weight    (out_weight[16 * c +: 16]),
+      .out_active    (out_active[c])
     );
   end
 

@@ -35,7 +35,8 @@ module focus_gen (
   output logic        flagged,
   output logic [9:0]  out_index,
   output logic [3:0]  out_phase,
-  output logic [15:0] out_weight
+  output logic [15:0] out_weight,
+  output logic        out_active
 );
 
   // fills
@@ -197,7 +198,9 @@ module focus_gen (
 
   // late term and outputs
   // Above 800 samples the clamped index is 800, so there the late term compares 800 with the limit
-  // (far_lead) instead of the raw index.
+  // (far_lead) instead of the raw index. The weight leaves unmasked beside its active flag, and the
+  // slice applies the flag where its operand logic has a spare input. Zeroing the weight here took
+  // a LUT per bit.
   always_ff @(posedge clk) begin
     if (capture_en)
       timely <= active && (above ? far_lead : below_limit);
@@ -205,7 +208,8 @@ module focus_gen (
     if (output_en) begin
       out_index  <= index[12] ? 10'd0 : over ? 10'd800 : index[9:0];
       out_phase  <= clamp ? 4'd0 : phase[3:0];
-      out_weight <= active ? weight : 16'd0;
+      out_weight <= weight;
+      out_active <= active;
     end
   end
 

@@ -18,6 +18,7 @@ module interp_slice (
   input  logic [1:0][9:0]  beam_index,
   input  logic [1:0][3:0]  beam_phase,
   input  logic [1:0][15:0] beam_weight,
+  input  logic [1:0]       beam_active,
   input  logic [1:0]       line_clear,
 
   output logic [1:0]       apod_valid,
@@ -67,6 +68,7 @@ module interp_slice (
   logic [1:0][9:0]  cap_index;
   logic [1:0][3:0]  cap_phase;
   logic [1:0][15:0] cap_weight;
+  logic [1:0]       cap_active;
 
   always_ff @(posedge clk) begin
     if (cycle[2]) begin
@@ -75,6 +77,7 @@ module interp_slice (
       cap_index  <= beam_index;
       cap_phase  <= beam_phase;
       cap_weight <= beam_weight;
+      cap_active <= beam_active;
     end
     if (rst)
       cap_valid <= '0;
@@ -180,7 +183,7 @@ module interp_slice (
       rd_valid      <= cap_valid;
       rd_phase      <= cap_phase;
       for (int b = 0; b < 2; b++)
-        rd_active[b] <= cap_weight[b] != 16'd0;
+        rd_active[b] <= cap_active[b] && cap_weight[b] != 16'd0;
       forward_value <= write_data[15:0];
       forward_keep  <= tap_keep(write_data[17:16], 1'b1, parity);
       forward_early <= tap_early(write_data[17], 1'b1, parity);
@@ -279,8 +282,8 @@ module interp_slice (
   // operand register still gets the old word.
   logic [1:0]       weight_last;
   logic [1:0]       weight_slot;
-  logic [1:0][15:0] weight_ram [4];
-  logic [1:0][15:0] weight_delayed;
+  logic [1:0][16:0] weight_ram [4];
+  logic [1:0][16:0] weight_delayed;
 
   // The slot steps in Gray order and is taken from the register through its own step logic.
   // A plain register as read address would be merged into the RAM by synthesis and then
@@ -290,7 +293,7 @@ module interp_slice (
 
   always_ff @(posedge clk) begin
     if (cycle[1]) begin
-      weight_ram[weight_slot] <= cap_weight;
+      weight_ram[weight_slot] <= {cap_active[1], cap_weight[1], cap_active[0], cap_weight[0]};
       weight_last             <= weight_slot;
     end
     if (rst)
@@ -347,7 +350,7 @@ module interp_slice (
       lookup_phase <= 4'hf;
     for (int j = 0; j < 4; j++) begin
       coef[j] <= coef_word(lookup_phase, j);
-      mult_b[j] <= coef[j] | (j < 2 && cycle[1] ? {2'b00, weight_delayed[j % 2]} : 18'd0);
+      mult_b[j] <= coef[j] | (j < 2 && cycle[1] && weight_delayed[j % 2][16] ? {2'b00, weight_delayed[j % 2][15:0]} : 18'd0);
     end
   end
 

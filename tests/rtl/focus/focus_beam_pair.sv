@@ -19,6 +19,7 @@ module focus_beam (
   output logic [319:0] out_index,
   output logic [127:0] out_phase,
   output logic [511:0] out_weight,
+  output logic [31:0]  out_active,
   output logic         out_late,
   output logic         clamped
 );
@@ -42,21 +43,28 @@ module focus_beam (
   );
 
   // compare
-  // Cycles in reset are skipped because neither build resets its output registers.
+  // Cycles in reset are skipped because neither build resets its output registers. The reference
+  // zeroes the weight of an inactive channel, the unit gives the flag beside it.
+  logic [511:0] applied_weight;
+
+  always_comb
+    for (int c = 0; c < 32; c++)
+      applied_weight[16 * c +: 16] = out_active[c] ? out_weight[16 * c +: 16] : 16'd0;
+
   longint compared = 0;
   longint differing = 0;
 
   always @(negedge clk) begin
     if (!rst) begin
       compared++;
-      if ({loaded, out_valid, out_sample, out_index, out_phase, out_weight, out_late, clamped} !==
+      if ({loaded, out_valid, out_sample, out_index, out_phase, applied_weight, out_late, clamped} !==
           {ref_loaded, ref_out_valid, ref_out_sample, ref_out_index, ref_out_phase, ref_out_weight,
            ref_out_late, ref_clamped}) begin
         if (differing < 20)
           $display("PAIR DIFFERS at %0t ps: loaded %b/%b valid %b/%b sample %0d/%0d late %b/%b clamped %b/%b, index, phase, weight equal %b%b%b",
                    $time, loaded, ref_loaded, out_valid, ref_out_valid, out_sample, ref_out_sample,
                    out_late, ref_out_late, clamped, ref_clamped, out_index === ref_out_index,
-                   out_phase === ref_out_phase, out_weight === ref_out_weight);
+                   out_phase === ref_out_phase, applied_weight === ref_out_weight);
         differing++;
       end
     end

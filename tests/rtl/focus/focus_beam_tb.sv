@@ -46,6 +46,7 @@ module focus_beam_tb;
   logic [319:0] out_index;
   logic [127:0] out_phase;
   logic [511:0] out_weight;
+  logic [31:0]  out_active;
   logic         out_late;
   logic         clamped;
 
@@ -59,6 +60,11 @@ module focus_beam_tb;
   int          printed = 0;
   int          writer_busy = 0;
   int          load_longest = 0;
+
+  // The weight applies only while the generator's active flag is set
+  function automatic logic [15:0] applied_weight(input int channel);
+    return out_active[channel] ? out_weight[16 * channel +: 16] : 16'd0;
+  endfunction
 
   task automatic report(input int law, input int number, input int sample, input int channel,
                         input string field, input int want, input int got);
@@ -153,8 +159,8 @@ module focus_beam_tb;
             report(law, number, sample, c, "index", int'(expected[base + c][29:20]), int'(out_index[10 * c +: 10]));
           if (out_phase[4 * c +: 4] !== expected[base + c][19:16])
             report(law, number, sample, c, "phase", int'(expected[base + c][19:16]), int'(out_phase[4 * c +: 4]));
-          if (out_weight[16 * c +: 16] !== expected[base + c][15:0])
-            report(law, number, sample, c, "weight", int'(expected[base + c][15:0]), int'(out_weight[16 * c +: 16]));
+          if (applied_weight(c) !== expected[base + c][15:0])
+            report(law, number, sample, c, "weight", int'(expected[base + c][15:0]), int'(applied_weight(c)));
         end
       end
     end

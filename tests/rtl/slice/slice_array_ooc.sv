@@ -15,6 +15,7 @@ module slice_array_ooc #(
   input  logic [CHANNELS-1:0][1:0][9:0]  beam_index,
   input  logic [CHANNELS-1:0][1:0][3:0]  beam_phase,
   input  logic [CHANNELS-1:0][1:0][15:0] beam_weight,
+  input  logic [CHANNELS-1:0][1:0]       beam_active,
   input  logic [1:0]             line_clear,
   output logic [1:0]             sum_valid,
   output logic [1:0][22:0]       sum,
@@ -39,6 +40,7 @@ module slice_array_ooc #(
   logic [CHANNELS-1:0][1:0][9:0]  q_beam_index;
   logic [CHANNELS-1:0][1:0][3:0]  q_beam_phase;
   logic [CHANNELS-1:0][1:0][15:0] q_beam_weight;
+  logic [CHANNELS-1:0][1:0]       q_beam_active;
   logic [1:0]             q_line_clear;
 
   always_ff @(posedge clk) begin
@@ -51,6 +53,7 @@ module slice_array_ooc #(
     q_beam_index  <= beam_index;
     q_beam_phase  <= beam_phase;
     q_beam_weight <= beam_weight;
+    q_beam_active <= beam_active;
     q_line_clear  <= line_clear;
   end
 
@@ -75,6 +78,7 @@ module slice_array_ooc #(
       .beam_index  (q_beam_index[c]),
       .beam_phase  (q_beam_phase[c]),
       .beam_weight (q_beam_weight[c]),
+      .beam_active (q_beam_active[c]),
       .line_clear  (q_line_clear),
       .apod_valid  (apod_valid[c]),
       .apod        (apod[c]),

@@ -41,6 +41,7 @@ module tb_interp_slice;
   logic [CHANNELS-1:0][1:0][9:0]  beam_index;
   logic [CHANNELS-1:0][1:0][3:0]  beam_phase;
   logic [CHANNELS-1:0][1:0][15:0] beam_weight;
+  logic [CHANNELS-1:0][1:0]       beam_active;
   logic [1:0]       line_clear;
 
   logic [CHANNELS-1:0][1:0]       apod_valid;
@@ -61,6 +62,7 @@ module tb_interp_slice;
       .beam_index  (beam_index[c]),
       .beam_phase  (beam_phase[c]),
       .beam_weight (beam_weight[c]),
+      .beam_active (beam_active[c]),
       .line_clear  (line_clear),
       .apod_valid  (apod_valid[c]),
       .apod        (apod[c]),
@@ -105,7 +107,10 @@ module tb_interp_slice;
         field = beam_record[FIELD_CHANNEL + CHANNEL_BITS * (CHANNELS * b + c) +: CHANNEL_BITS];
         beam_index[c][b]  = field[9:0];
         beam_phase[c][b]  = field[13:10];
-        beam_weight[c][b] = field[29:14];
+        // An inactive channel (applied weight zero) gets a nonzero stand-in weight with its
+        // flag clear, which the slice must drop
+        beam_active[c][b] = field[29:14] != 16'd0;
+        beam_weight[c][b] = beam_active[c][b] ? field[29:14] : {field[9:0], 6'h2b};
       end
     end
   endtask
