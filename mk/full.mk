@@ -7,9 +7,10 @@ FULL_SEED  ?= 1
 FULL_PRIMS := $(sort $(wildcard sim/prims/*.v))
 # HeAP with a bounded number of attempts per cell: a cell that cannot be legalised stops the run with its name
 # instead of holding the legaliser for hours. The floorplan anchors each slice on its DSP block. router2, because
-# router1 still had 208,018 arcs to route after 27 minutes on the best of four seeds.
+# router1 still had 208,018 arcs to route after 27 minutes on the best of four seeds. Three threads per seed, so
+# that four seeds share the machine's cores, and router2's congestion maps kept for the run record.
 NEXTPNR_ARGS := --85k --package CABGA381 --speed 8 --placer heap --placer-heap-cell-placement-timeout 3000 \
-  --pre-place flow/floorplan.py --router router2
+  --pre-place flow/floorplan.py --router router2 --threads 3
 
 .PHONY: full-synth full-pnr full-pack full full-ci
 full-synth: $(FULL_DIR)/bf_top.json
@@ -29,7 +30,7 @@ $(FULL_DIR)/seed%/bf_top.config: $(FULL_DIR)/bf_top.json FORCE
 	  --outputs $@ $(FULL_DIR)/seed$*/report.json -- \
 	  nextpnr-ecp5 $(NEXTPNR_ARGS) --seed $* --json $(FULL_DIR)/bf_top.json --lpf $(FULL_LPF) \
 	  --textcfg $@ --report $(FULL_DIR)/seed$*/report.json --write $(FULL_DIR)/seed$*/routed.json \
-	  --log $(FULL_DIR)/seed$*/pnr.log
+	  --log $(FULL_DIR)/seed$*/pnr.log --router2-heatmap $(FULL_DIR)/seed$*/congestion
 
 $(FULL_DIR)/seed%/bf_top.bit: $(FULL_DIR)/seed%/bf_top.config
 	ecppack --compress $< $@
