@@ -324,9 +324,10 @@ channel of a beam is served within 32 cycles (10.7 samples). The shortest segmen
 the shadow is refilled in time even when all 32 channels of a beam switch on the same sample.
 
 A beam's generators output, per sample while a line runs, the sample index m (11 bits), and for each channel i (10
-bits), p (4 bits) and the applied weight w (16 bits, already zero when the channel is inactive), together with the
-beam's late and clamped bits. A channel is active at m when its chip is present for the shot and m >= J, and w = W
-when it is active and 0 otherwise. The interpolator computes t = m - i - 2 itself.
+bits), p (4 bits), the aperture weight W (16 bits) and an active flag, together with the beam's late and clamped
+bits. A channel is active at m when its chip is present for the shot and m >= J. The applied weight is w = W when
+the channel is active and 0 otherwise, and the interpolator applies the flag itself, in its operand logic, where
+the flag costs no logic. The interpolator also computes t = m - i - 2 itself.
 
 Law buffer layout
 ~~~~~~~~~~~~~~~~~
