@@ -17,15 +17,15 @@ Result
    * - Resource
      - Used
    * - LUT4, total
-     - 6,278
+     - 6,274
    * - LUT4 in logic
-     - 4,038
-   * - LUT4 in carry chains (1,120 CCU2C)
-     - 2,240
+     - 4,026
+   * - LUT4 in carry chains (1,124 CCU2C)
+     - 2,248
    * - TRELLIS_DPR16X4
      - 19
    * - Flip-flops
-     - 5,798
+     - 5,830
    * - DP16KD
      - 2
 
@@ -36,26 +36,26 @@ Result
      - ``clk`` (MHz)
      - ``sd_clk`` (MHz)
    * - 1
-     - 184.98
-     - 513.35
+     - 181.65
+     - 490.44
    * - 2
-     - 171.38
-     - 510.20
+     - 165.48
+     - 511.25
    * - 3
-     - 182.72
-     - 506.07
+     - 179.34
+     - 466.42
 
-The worst ``clk`` path now starts at the beam's single ``lead_limit`` register, which reaches all 32
-late comparisons, for example seed 1::
+The worst ``clk`` path of run M starts at the beam's single ``lead_limit`` register on every seed. It
+reaches all 32 late comparisons and, through the clamp, the flagged bit, for example seed 2::
 
-  clk-to-q  0.40  0.40 Source lead_limit_TRELLIS_FF_Q_5.Q
-  routing   2.58  2.98 Net lead_limit[5] (62,59) -> (84,35)
+  clk-to-q  0.40  0.40 Source lead_limit_TRELLIS_FF_Q.Q
+  routing   2.77  3.17 Net lead_limit[0] (78,49) -> (50,32)
   ...
-  routing   0.79  4.62 Net channel[7].generator.joined_LUT4_B_Z_LUT4_Z_D (85,35) -> (82,36)
-  1.61 ns logic, 3.80 ns routing
+  1.72 ns logic, 4.32 ns routing
 
-In run K the same net was worst on seeds 1 and 2 (3.02 ns of routing on seed 1), and on seed 3 a path
-from a generator's index through the clamp comparison to the reset input of ``out_index`` (5.52 ns).
+The same net was worst in run L (2.58 ns of routing on seed 1). In run K it was worst on seeds 1 and 2, and
+on seed 3 a path from a generator's index through the clamp comparison to the reset input of ``out_index``
+(5.52 ns).
 The law buffer's read port, the worst path of run I, is no longer among them.
 
 In run I the generator loops were well clear of the limit. The detailed net timing of its seed 2
@@ -156,6 +156,11 @@ Runs
      - 184.98
      - 171.38
      - 182.72
+   * - M
+     - weight given unmasked beside an active flag
+     - 181.65
+     - 165.48
+     - 179.34
 
 Causes and fixes
 ----------------

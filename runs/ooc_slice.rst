@@ -328,3 +328,55 @@ phase register and the table register, because the placer does not keep a slice'
 together. Region constraints that hold each slice, or at least each side, together are the
 remedy, but the analytic placer could not legalize the per-side regions of item 7, and the
 static placer has not been run with them.
+
+Reset groups
+------------
+
+The full image places only when small reset groups go into the logic, because the eight
+flip-flops of a logic tile share one reset net (see the second full-size run record). That
+conversion cost the slice 191 LUT4, counted with the image's own synthesis script on the slice
+alone (573 LUT4 against 382 without it). Most of it came from registers zeroed on their own
+condition: the four window taps of each beam (zeroed when out of range or stale), the
+forwarded record word, the constant in the B operand of multipliers 2 and 3, and the applied
+weight, which the focus generator zeroed for an inactive channel.
+
+A tap now keeps its word and clears a keep bit, and the operand select of the multiplier drops a
+tap whose bit is clear. The select already had a spare input for taps 2 and 3 and needs one more
+LUT level for taps 0 and 1, where the apodization operand joins. A dropped tap enters as 1, as
+a zero tap did. Cycle 2 looks up phase 15, which is never a delay phase, and the table gives the
+rounding constant for taps 2 and 3 and zero for taps 0 and 1 there, so the B operand register
+takes the table output, or'ed with the weight of taps 0 and 1 in cycle 1. The generator gives the
+weight unmasked beside an active flag, and the flag is written into the weight delay RAM with
+the weight and applied in the same OR term. The word the slice computes is unchanged in every
+case, which the slice testbench checks with a nonzero stand-in weight on every inactive channel.
+A copy that ignores the flag fails it.
+
+==========================  =====  =====  =====  =====
+Slice alone                 LUT4   CCU2C  DPR    FF
+==========================  =====  =====  =====  =====
+before, resets converted    573    86     8      764
+after, resets converted     436    86     9      777
+==========================  =====  =====  =====  =====
+
+Over 32 slices this is 4,384 LUT4 fewer for 416 flip-flops and 32 distributed RAMs more. The
+set was run again at 160 MHz:
+
+==================  ======  ======  =========  =========  =========
+Run                 LUT     FF      seed 1     seed 2     seed 3
+==================  ======  ======  =========  =========  =========
+interp_slice        685     777     222.3 MHz  228.8 MHz  228.8 MHz
+beam_sum            1,522   1,468   359.3 MHz  359.6 MHz  356.3 MHz
+slice_half_free     11,591  14,332  174.3 MHz  184.4 MHz  151.5 MHz
+slice_half_left     11,591  14,332  159.0 MHz  165.5 MHz  170.0 MHz
+slice_full_free     23,239  28,508  134.4 MHz  105.1 MHz  122.0 MHz
+==================  ======  ======  =========  =========  =========
+
+These runs use plain ``synth_ecp5``, without the reset conversion of the image. Seed 3 of the
+free half and seed 1 of the held half miss 160 MHz, and both stay above the 120 MHz of ``dp``.
+On the free half the placer put the multipliers of slice 11 in column 9 and their operand select
+in column 69, so the path from the cycle register through the three LUT levels of the select
+took 6.60 ns, 4.04 ns of it the route to the multiplier input. The held half is limited by a
+pair adder feeding the apod register 3.77 ns away (6.29 ns). The 32 free slices miss 160 MHz as
+before, on the operand select of a multiplier (7.44 ns on seed 1, 5.22 ns of it the route from
+the select to the multiplier input). The image's floorplan holds each slice's multipliers on
+its DSP block, which none of these runs do. ``make slice-test`` and ``make slice-mutant`` pass.
