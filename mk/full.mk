@@ -15,11 +15,16 @@ NEXTPNR_ARGS := --85k --package CABGA381 --speed 8 --placer heap --placer-heap-c
 .PHONY: full-synth full-pnr full-pack full full-ci
 full-synth: $(FULL_DIR)/bf_top.json
 
-$(FULL_DIR)/bf_top.json: FORCE
+$(FULL_DIR)/synth.json: FORCE
 	@mkdir -p $(FULL_DIR)
 	@printf '%s\n' $(foreach p,$(FULL_PRIMS),--blackboxed-module $(basename $(notdir $(p)))) $(FULL_PRIMS) $(RTL_SOURCES) > $(FULL_DIR)/sources.f
 	$(PYTHON) tools/stage.py --stamp $(FULL_DIR)/synth.stamp --inputs $(RTL_SOURCES) $(FULL_PRIMS) $(wildcard rtl/generated/*.svh) flow/synth.ys flow/cmp_const.v $(FULL_DIR)/sources.f \
 	  --outputs $@ -- yosys -q -l $(FULL_DIR)/synth.log -s flow/synth.ys
+
+# Carry outputs that nothing reads are left open, or nextpnr ends each chain with a feed-out cell
+$(FULL_DIR)/bf_top.json: $(FULL_DIR)/synth.json FORCE
+	$(PYTHON) tools/stage.py --stamp $(FULL_DIR)/carry.stamp --inputs $< tools/carry_ends.py --outputs $@ -- \
+	  $(PYTHON) tools/carry_ends.py $< $@ --top bf_top
 
 # one seed per call; make full runs the four seeds side by side
 full-pnr: $(FULL_DIR)/seed$(FULL_SEED)/bf_top.config
@@ -45,7 +50,7 @@ full: full-synth
 FORCE:
 
 # Whole-image synthesis and packing in CI: cell counts against the device, and each check seen to refuse a bad count
-.PHONY: synth-check full-pack-only synth-cmp-test
+.PHONY: synth-check full-pack-only synth-cmp-test carry-ends-test
 full-pack-only: $(FULL_DIR)/pack/pack.log
 
 $(FULL_DIR)/pack/pack.log: $(FULL_DIR)/bf_top.json FORCE
@@ -61,6 +66,21 @@ synth-check: full-synth full-pack-only synth-cmp-test
 	set -o pipefail; $(PYTHON) tools/pack_report.py $(FULL_DIR)/pack/pack.log | tee $(FULL_DIR)/pack/utilization.txt
 	! $(PYTHON) tools/pack_report.py tests/cases/pack_log_overfull.txt > $(FULL_DIR)/pack/bad_case.txt
 	grep -q "TRELLIS_COMB needs 91077" $(FULL_DIR)/pack/bad_case.txt
+
+# The carry tool opens exactly the unread carry output of the hand-written case and refuses a netlist
+# without the named top module
+CARRY_DIR := $(BUILD)/full/carry
+
+carry-ends-test:
+	@mkdir -p $(CARRY_DIR)
+	$(PYTHON) tools/carry_ends.py tests/cases/carry_ends_case.json $(CARRY_DIR)/case.json --top top | tee $(CARRY_DIR)/case.txt
+	grep -q "^carry_ends: 1 of 4 CCU2C" $(CARRY_DIR)/case.txt
+	$(PYTHON) -c "import json, sys; c = json.load(open('$(CARRY_DIR)/case.json'))['modules']['top']['cells']; \
+	  sys.exit(0 if [c[n]['connections']['COUT'] for n in ('chain_low', 'chain_high', 'compare', 'carry_port')] == [[10], ['x'], [12], [13]] else 1)"
+	! $(PYTHON) tools/carry_ends.py tests/cases/carry_ends_case.json $(CARRY_DIR)/none.json --top missing 2> $(CARRY_DIR)/missing.txt
+	grep -q "has no module missing" $(CARRY_DIR)/missing.txt
+
+TEST_TARGETS += carry-ends-test
 
 # The comparison techmap proved equal to the cells it replaces (14 of the 16 cases reach it, opt folds the
 # other two), and a broken copy seen to fail the proof

@@ -1,0 +1,62 @@
+#!/usr/bin/env python3
+"""Disconnect carry outputs that nothing reads, in a Yosys JSON netlist for nextpnr-ecp5."""
+import argparse
+import collections
+import json
+import sys
+
+# nextpnr-ecp5 ends every carry chain whose last COUT is tied to a net with a feed-out CCU2C, even
+# when the net has no load. Yosys leaves the top carry of each adder on such a net, which cost the
+# image one CCU2C (two logic cells) per chain. A COUT with no reader is left open instead.
+
+
+def readers(module):
+    count = collections.Counter()
+    for cell in module.get("cells", {}).values():
+        directions = cell.get("port_directions", {})
+        for port, bits in cell["connections"].items():
+            if directions.get(port) != "output":
+                count.update(bit for bit in bits if isinstance(bit, int))
+    for port in module.get("ports", {}).values():
+        if port["direction"] != "input":
+            count.update(bit for bit in port["bits"] if isinstance(bit, int))
+    return count
+
+
+def open_carry_ends(module):
+    count = readers(module)
+    opened = 0
+    chains = 0
+    for cell in module.get("cells", {}).values():
+        if cell["type"] != "CCU2C":
+            continue
+        chains += 1
+        cout = cell["connections"].get("COUT")
+        if cout is None or len(cout) != 1:
+            raise SystemExit("carry_ends: a CCU2C without a one-bit COUT connection")
+        if isinstance(cout[0], int) and count[cout[0]] == 0:
+            cell["connections"]["COUT"] = ["x"]
+            opened += 1
+    return chains, opened
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist", help="Yosys JSON netlist after synth_ecp5")
+    parser.add_argument("output", help="netlist with the unread carry outputs open")
+    parser.add_argument("--top", required=True)
+    args = parser.parse_args()
+
+    with open(args.netlist) as handle:
+        design = json.load(handle)
+    module = design.get("modules", {}).get(args.top)
+    if module is None or "cells" not in module:
+        raise SystemExit(f"carry_ends: {args.netlist} has no module {args.top} with cells")
+    cells, opened = open_carry_ends(module)
+    with open(args.output, "w") as handle:
+        json.dump(design, handle)
+    print(f"carry_ends: {opened} of {cells} CCU2C carry outputs had no reader and were left open")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
