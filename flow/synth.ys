@@ -11,7 +11,11 @@ opt_clean
 opt -nodffe -nosdff
 wreduce
 techmap -map flow/cmp_const.v
-synth_ecp5 -nowidelut -top bf_top -run coarse:map_ffs
+synth_ecp5 -nowidelut -top bf_top -run coarse:map_gates
+
+# Adders with a constant carry input start their chain with a carry generator instead of a feed-in cell
+techmap -map flow/ccu2c_const_carry.v
+synth_ecp5 -nowidelut -top bf_top -run map_gates:map_ffs
 
 # The eight flip-flops of a logic tile share one clock and one reset net, and the two of a slice one enable.
 # Hundreds of small reset groups (a zeroed register is a reset to synthesis) left nextpnr's legaliser without

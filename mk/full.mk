@@ -18,7 +18,7 @@ full-synth: $(FULL_DIR)/bf_top.json
 $(FULL_DIR)/synth.json: FORCE
 	@mkdir -p $(FULL_DIR)
 	@printf '%s\n' $(foreach p,$(FULL_PRIMS),--blackboxed-module $(basename $(notdir $(p)))) $(FULL_PRIMS) $(RTL_SOURCES) > $(FULL_DIR)/sources.f
-	$(PYTHON) tools/stage.py --stamp $(FULL_DIR)/synth.stamp --inputs $(RTL_SOURCES) $(FULL_PRIMS) $(wildcard rtl/generated/*.svh) flow/synth.ys flow/cmp_const.v $(FULL_DIR)/sources.f \
+	$(PYTHON) tools/stage.py --stamp $(FULL_DIR)/synth.stamp --inputs $(RTL_SOURCES) $(FULL_PRIMS) $(wildcard rtl/generated/*.svh) flow/synth.ys flow/cmp_const.v flow/ccu2c_const_carry.v $(FULL_DIR)/sources.f \
 	  --outputs $@ -- yosys -q -l $(FULL_DIR)/synth.log -s flow/synth.ys
 
 # Carry outputs that nothing reads are left open, or nextpnr ends each chain with a feed-out cell
@@ -50,7 +50,7 @@ full: full-synth
 FORCE:
 
 # Whole-image synthesis and packing in CI: cell counts against the device, and each check seen to refuse a bad count
-.PHONY: synth-check full-pack-only synth-cmp-test carry-ends-test
+.PHONY: synth-check full-pack-only synth-cmp-test carry-ends-test synth-carry-test
 full-pack-only: $(FULL_DIR)/pack/pack.log
 
 $(FULL_DIR)/pack/pack.log: $(FULL_DIR)/bf_top.json FORCE
@@ -81,6 +81,26 @@ carry-ends-test:
 	grep -q "has no module missing" $(CARRY_DIR)/missing.txt
 
 TEST_TARGETS += carry-ends-test
+
+# The constant-carry techmap proved equal to the adders and comparisons it replaces on 7 cells of the
+# case, with the open carry input of each chain tied low and then high, and a copy whose first half
+# passes that input on seen to fail
+CONST_CARRY_PROOF = read_slang tests/cases/const_carry_cases.sv --top const_carry_cases; proc; opt; wreduce; alumacc; opt; \
+  copy const_carry_cases gold; techmap -map $(1) const_carry_cases; rename const_carry_cases gate; \
+  read_verilog tests/cases/ccu2c_model.v; setundef -$(2) gate; miter -equiv -make_assert gold gate miter; \
+  hierarchy -top miter; flatten; proc; opt; sat -verify -prove-asserts miter
+
+synth-carry-test:
+	@mkdir -p $(CARRY_DIR)
+	yosys -q -l $(CARRY_DIR)/proof_zero.log -p "$(call CONST_CARRY_PROOF,flow/ccu2c_const_carry.v,zero)"
+	yosys -q -l $(CARRY_DIR)/proof_one.log -p "$(call CONST_CARRY_PROOF,flow/ccu2c_const_carry.v,one)"
+	test $$(grep -c "_70_ccu2c_const_carry for cells" $(CARRY_DIR)/proof_zero.log) -eq 7
+	sed "s/16'h000f : 16'h0000/16'hf00f : 16'hf000/" flow/ccu2c_const_carry.v > $(CARRY_DIR)/broken.v
+	! cmp -s flow/ccu2c_const_carry.v $(CARRY_DIR)/broken.v
+	! yosys -q -l $(CARRY_DIR)/broken.log -p "$(call CONST_CARRY_PROOF,$(CARRY_DIR)/broken.v,zero)" > /dev/null 2>&1
+	grep -q "model found: FAIL" $(CARRY_DIR)/broken.log
+
+TEST_TARGETS += synth-carry-test
 
 # The comparison techmap proved equal to the cells it replaces (14 of the 16 cases reach it, opt folds the
 # other two), and a broken copy seen to fail the proof
