@@ -67,16 +67,18 @@ synth-check: full-synth full-pack-only synth-cmp-test
 	! $(PYTHON) tools/pack_report.py tests/cases/pack_log_overfull.txt > $(FULL_DIR)/pack/bad_case.txt
 	grep -q "TRELLIS_COMB needs 91077" $(FULL_DIR)/pack/bad_case.txt
 
-# The carry tool opens exactly the unread carry output of the hand-written case and refuses a netlist
-# without the named top module
+# The carry tool opens exactly the unread carry output and the carry input of the one generator whose
+# sum nothing reads in the hand-written case, and refuses a netlist without the named top module
 CARRY_DIR := $(BUILD)/full/carry
 
 carry-ends-test:
 	@mkdir -p $(CARRY_DIR)
 	$(PYTHON) tools/carry_ends.py tests/cases/carry_ends_case.json $(CARRY_DIR)/case.json --top top | tee $(CARRY_DIR)/case.txt
-	grep -q "^carry_ends: 1 of 4 CCU2C" $(CARRY_DIR)/case.txt
+	grep -q "^carry_ends: 1 of 8 CCU2C" $(CARRY_DIR)/case.txt
+	grep -q "^carry_ends: 1 carry inputs" $(CARRY_DIR)/case.txt
 	$(PYTHON) -c "import json, sys; c = json.load(open('$(CARRY_DIR)/case.json'))['modules']['top']['cells']; \
-	  sys.exit(0 if [c[n]['connections']['COUT'] for n in ('chain_low', 'chain_high', 'compare', 'carry_port')] == [[10], ['x'], [12], [13]] else 1)"
+	  sys.exit(0 if [c[n]['connections']['COUT'] for n in ('chain_low', 'chain_high', 'compare', 'carry_port')] == [[10], ['x'], [12], [13]] \
+	  and [c[n]['connections']['CIN'] for n in ('generator', 'generator_sum_read', 'adder_start', 'generator_c0_low')] == [['x'], ['0'], ['0'], ['0']] else 1)"
 	! $(PYTHON) tools/carry_ends.py tests/cases/carry_ends_case.json $(CARRY_DIR)/none.json --top missing 2> $(CARRY_DIR)/missing.txt
 	grep -q "has no module missing" $(CARRY_DIR)/missing.txt
 

@@ -6,8 +6,11 @@ import json
 import sys
 
 # nextpnr-ecp5 ends every carry chain whose last COUT is tied to a net with a feed-out CCU2C, even
-# when the net has no load. Yosys leaves the top carry of each adder on such a net, which cost the
-# image one CCU2C (two logic cells) per chain. A COUT with no reader is left open instead.
+# when the net has no load, and starts every chain whose CIN is tied, to a constant too, with a
+# feed-in CCU2C. Yosys leaves the top carry of each adder on such a net, which cost the image one
+# CCU2C (two logic cells) per chain, so a COUT with no reader is left open. A chain that starts
+# with a carry generator (flow/ccu2c_const_carry.v) does not depend on its CIN, which Yosys ties to
+# a constant all the same, so that CIN is left open as well.
 
 
 def readers(module):
@@ -21,6 +24,35 @@ def readers(module):
         if port["direction"] != "input":
             count.update(bit for bit in port["bits"] if isinstance(bit, int))
     return count
+
+
+def is_high(cell, port):
+    bits = cell["connections"].get(port)
+    return bits is None or bits == ["1"]
+
+
+def carry_independent(cell):
+    """Whether the first half's LUT4 is 0 with C0 and D0 high, so that CIN reaches only S0."""
+    init = cell.get("parameters", {}).get("INIT0")
+    if init is None:
+        return False
+    return is_high(cell, "C0") and is_high(cell, "D0") and (int(init, 2) >> 12) & 0xF == 0
+
+
+def open_carry_starts(module):
+    count = readers(module)
+    opened = 0
+    for cell in module.get("cells", {}).values():
+        if cell["type"] != "CCU2C":
+            continue
+        cin = cell["connections"].get("CIN")
+        s0 = cell["connections"].get("S0")
+        if cin in (["0"], ["1"], ["x"]) and carry_independent(cell):
+            if s0 is not None and isinstance(s0[0], int) and count[s0[0]] > 0:
+                continue
+            cell["connections"]["CIN"] = ["x"]
+            opened += 1
+    return opened
 
 
 def open_carry_ends(module):
@@ -53,9 +85,11 @@ def main():
     if module is None or "cells" not in module:
         raise SystemExit(f"carry_ends: {args.netlist} has no module {args.top} with cells")
     cells, opened = open_carry_ends(module)
+    started = open_carry_starts(module)
     with open(args.output, "w") as handle:
         json.dump(design, handle)
     print(f"carry_ends: {opened} of {cells} CCU2C carry outputs had no reader and were left open")
+    print(f"carry_ends: {started} carry inputs of chains that start with a carry generator were left open")
 
 
 if __name__ == "__main__":
