@@ -19,7 +19,8 @@ synth_ecp5 -nowidelut -top bf_top -run map_gates:map_ffs
 
 # The eight flip-flops of a logic tile share one clock and one reset net, and the two of a slice one enable.
 # Hundreds of small reset groups (a zeroed register is a reset to synthesis) left nextpnr's legaliser without
-# a compatible tile, so resets of fewer than 32 flip-flops and enables of fewer than four go into the logic.
-dfflegalize -cell $_DFF_?_ 01 -cell $_DFF_?P?_ r -cell $_SDFF_?P?_ r -cell $_DFFE_??_ 01 -cell $_DFFE_?P??_ r -cell $_SDFFE_?P??_ r -cell $_DLATCH_?_ x -mince 4 -minsrst 32
+# a compatible tile, so resets of fewer than 11 flip-flops and enables of fewer than four go into the logic.
+# That leaves 275 clock-reset groups, which HeAP legalises in about 17 minutes.
+dfflegalize -cell $_DFF_?_ 01 -cell $_DFF_?P?_ r -cell $_SDFF_?P?_ r -cell $_DFFE_??_ 01 -cell $_DFFE_?P??_ r -cell $_SDFFE_?P??_ r -cell $_DLATCH_?_ x -mince 4 -minsrst 11
 synth_ecp5 -nowidelut -top bf_top -run map_ffs: -json build/full/synth.json
 tee -o build/full/utilization.txt stat
