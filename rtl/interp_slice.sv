@@ -183,7 +183,7 @@ module interp_slice (
       rd_valid      <= cap_valid;
       rd_phase      <= cap_phase;
       for (int b = 0; b < 2; b++)
-        rd_active[b] <= cap_active[b] && cap_weight[b] != 16'd0;
+        rd_active[b] <= cap_active[b];
       forward_value <= write_data[15:0];
       forward_keep  <= tap_keep(write_data[17:16], 1'b1, parity);
       forward_early <= tap_early(write_data[17], 1'b1, parity);
@@ -264,7 +264,7 @@ module interp_slice (
       hit[b] = tap2_early[b] || tap_early(read_word[b][17], rd_inside[b][3], parity)
                || (forward_early && (rd_forward[b] & rd_inside[b][1:0]) != 2'b00);
 
-  // A channel with zero applied weight stands for an inactive one, whose early reads do not count
+  // Early reads count for every active channel, whatever its weight
   logic [1:0] early_hit;
 
   always_ff @(posedge clk)

@@ -19,7 +19,7 @@ FIELD_EARLY = 17
 FIELD_VALID = 19
 FIELD_SAMPLE = 21
 FIELD_CHANNEL = 43
-CHANNEL_BITS = 30
+CHANNEL_BITS = 31
 FIELD_WORD = FIELD_CHANNEL + 2 * NUM_CHANNELS * CHANNEL_BITS
 STIM_BITS = FIELD_WORD + NUM_CHANNELS * 18
 EXPECT_BITS = 2 + 2 * NUM_CHANNELS * 18
@@ -85,6 +85,12 @@ def build_shots(rng):
     steep = synthetic_law(rng, random_kinds(rng, ["zigzag", "walk"]))
     high = synthetic_law(rng, ["high"] * NUM_CHANNELS)
 
+    # Channel 0 alone reads the newest words and has weight 0, so that only an active channel of
+    # weight 0 can read early when the line starts two periods before its lead
+    silent = synthetic_law(rng, ["zero"] + ["max"] * (NUM_CHANNELS - 1))
+    silent.join[0] = 0
+    silent.weight[0] = 0
+
     shots = [
         dict(laws=(real0, mixed), mask=0xF, extra=(0, 0), invalid=0.0, lost={}),
         dict(laws=(walks, steep), mask=0xD, extra=(0, 0), invalid=0.05, lost={}),
@@ -92,6 +98,7 @@ def build_shots(rng):
         dict(laws=(high, high), mask=0xF, extra=(0, 1), invalid=0.0, lost={}),
         dict(laws=(steep, walks), mask=0x7, extra=(1, 0), invalid=0.1, lost={0: 1500}),
         dict(laws=(mixed, real0), mask=0xF, extra=(0, 3), invalid=0.0, lost={}),
+        dict(laws=(silent, silent), mask=0xF, extra=(2, 0), invalid=0.0, lost={}),
     ]
     for s, shot in enumerate(shots):
         shot["parity"] = (s + 1) & 1
@@ -190,7 +197,7 @@ def generate(seed, out_dir, illegal=False):
                     d = int(delays[c, m])
                     if b == 0 and shot.get("jump") == (c, m):
                         d = min(d + 20, MAX_DELAY) if d < MAX_DELAY - 20 else d - 20
-                    value = (d // 10) | ((d % 10) << 10) | (int(weight[c, m]) << 14)
+                    value = (d // 10) | ((d % 10) << 10) | (int(weight[c, m]) << 14) | (int(act[c, m]) << 30)
                     stim[p] = put(stim[p], FIELD_CHANNEL + CHANNEL_BITS * (NUM_CHANNELS * b + c), CHANNEL_BITS, value)
                     expect[p] = put(expect[p], 2 + 18 * (NUM_CHANNELS * b + c), 18, weighted[c, m])
             summary.append(f"shot {s} beam {b}: parity {shot['parity']} mask {shot['mask']:#x} lead {lead} "

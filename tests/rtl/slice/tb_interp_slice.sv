@@ -13,7 +13,7 @@ module tb_interp_slice;
   localparam int FIELD_VALID   = 19;
   localparam int FIELD_SAMPLE  = 21;
   localparam int FIELD_CHANNEL = 43;
-  localparam int CHANNEL_BITS  = 30;
+  localparam int CHANNEL_BITS  = 31;
   localparam int FIELD_WORD    = FIELD_CHANNEL + 2 * CHANNELS * CHANNEL_BITS;
   localparam int STIM_BITS     = FIELD_WORD + CHANNELS * 18;
   localparam int EXPECT_BITS   = 2 + 2 * CHANNELS * 18;
@@ -103,13 +103,13 @@ module tb_interp_slice;
     for (int b = 0; b < 2; b++) begin
       beam_sample[b] = beam_record[FIELD_SAMPLE + 11 * b +: 11];
       for (int c = 0; c < CHANNELS; c++) begin
-        logic [29:0] field;
+        logic [30:0] field;
         field = beam_record[FIELD_CHANNEL + CHANNEL_BITS * (CHANNELS * b + c) +: CHANNEL_BITS];
         beam_index[c][b]  = field[9:0];
         beam_phase[c][b]  = field[13:10];
-        // An inactive channel (applied weight zero) gets a nonzero stand-in weight with its
-        // flag clear, which the slice must drop
-        beam_active[c][b] = field[29:14] != 16'd0;
+        // An inactive channel gets a nonzero stand-in weight with its flag clear, which the
+        // slice must drop
+        beam_active[c][b] = field[30];
         beam_weight[c][b] = beam_active[c][b] ? field[29:14] : {field[9:0], 6'h2b};
       end
     end
