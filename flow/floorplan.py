@@ -2,10 +2,9 @@
 # channel's record memory and raw bank on the block RAMs of the same columns.
 #
 # The LFE5U-85F has DSP blocks in rows 10, 34 and 58, each of four MULT18X18D at columns c, c+1, c+4 and c+5
-# of the block's first column c. Seven blocks per row lie left of the centre column and six right of it.
-# Chips 0 and 2 enter in the upper half of their sides, chips 1 and 3 in the lower half, so a chip's slices
-# take the row nearest its bank first and the middle row for the rest. The middle row keeps its remaining
-# blocks for the back-ends.
+# of the block's first column c, at columns 4, 13, 22, 31, 40, 49 and 58 left of the centre and 69, 78, 87, 96,
+# 105 and 114 right of it. Chips 0 and 2 enter in the upper half of their sides, chips 1 and 3 in the lower
+# half, so a chip's slices take the row nearest its bank first and the middle row for the rest.
 #
 # Block RAM rows 22, 46 and 70 hold four DP16KD per DSP block, at columns c, c+2, c+4 and c+6. Left to the
 # placer, a slice's two record halves landed up to 60 columns from its multipliers and from each other, and
@@ -13,20 +12,18 @@
 # DSP block: the record halves at c and c+2, the raw bank halves at c+4 and c+6.
 import re
 
-LEFT_COLUMNS = [58, 49, 40, 31, 22, 13, 4]
-RIGHT_COLUMNS = [69, 78, 87, 96, 105, 114]
 SITES = ["MULT18_0", "MULT18_1", "MULT18_4", "MULT18_5"]
 OFFSETS = [0, 1, 4, 5]
 
 
-def blocks_for_chip(chip):
-    columns = LEFT_COLUMNS if chip < 2 else RIGHT_COLUMNS
-    near_row = 10 if chip % 2 == 0 else 58
-    blocks = [(column, near_row) for column in columns]
-    # The middle row is shared by the two chips of a side, one from each end of the row
-    middle = columns if chip % 2 == 0 else list(reversed(columns))
-    blocks += [(column, 34) for column in middle]
-    return blocks[:8]
+# The top row's six centre blocks stay free. The host link, the SDRAM side, the sequencer and the back-ends crowd
+# under the top pins there, and with slices on those blocks as well the router's overuse peaked in that area.
+BLOCKS = {
+    0: [(22, 10), (13, 10), (4, 10), (58, 34), (49, 34), (40, 34), (31, 34), (22, 34)],
+    1: [(58, 58), (49, 58), (40, 58), (31, 58), (22, 58), (13, 58), (4, 58), (4, 34)],
+    2: [(87, 10), (96, 10), (105, 10), (114, 10), (69, 34), (78, 34), (87, 34), (96, 34)],
+    3: [(69, 58), (78, 58), (87, 58), (96, 58), (105, 58), (114, 58), (114, 34), (105, 34)],
+}
 
 
 RAM_ROW = {10: 22, 34: 46, 58: 70}
@@ -42,7 +39,7 @@ for name, cell in ctx.cells:
             continue
         channel = int(match.group(1))
         tap = int(match.group(2))
-        column, row = blocks_for_chip(channel // 8)[channel % 8]
+        column, row = BLOCKS[channel // 8][channel % 8]
         cell.setAttr("BEL", "X%d/Y%d/%s" % (column + OFFSETS[tap], row, SITES[tap]))
         anchored[cell.type] += 1
     elif cell.type == "DP16KD":
@@ -51,7 +48,7 @@ for name, cell in ctx.cells:
             continue
         channel = int(match.group(1))
         slot = RAM_SLOT[match.group(2)] + int(match.group(3))
-        column, row = blocks_for_chip(channel // 8)[channel % 8]
+        column, row = BLOCKS[channel // 8][channel % 8]
         cell.setAttr("BEL", "X%d/Y%d/EBR%d" % (column + 2 * slot, RAM_ROW[row], slot))
         anchored[cell.type] += 1
 
