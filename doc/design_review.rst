@@ -107,10 +107,11 @@ it does neither. A covering test reads open until it exists, and names the inten
      - medium
      - Each channel slice is anchored on one DSP block, with registered hops from the banks and to the sums,
        counted in the alarm latency.
-     - open: ``flow/floorplan.py`` anchors each slice's four multipliers on its own DSP block, and the second
-       full-size run places the image with it on four seeds, but the route did not complete and the placer
-       estimates dp at 61.6 to 65.1 MHz (run record of the second full-size run); the hops are in the measured
-       alarm latency of 1,133 to 1,734 ns
+     - open: ``flow/floorplan.py`` anchors each slice's four multipliers on its own DSP block and the channel's
+       record memory and raw bank on the four block RAMs below it, since the placer had left record halves up to
+       60 columns from their multipliers. The image places with it, but no route has completed and the placer
+       estimates dp at 53.6 to 59.8 MHz (run records of the fourth and fifth full-size runs); the hops are in the
+       measured alarm latency of 1,133 to 1,734 ns
    * - 12
      - A bit-clock dropout shorter than the monitor's 16-cycle window goes unnoticed and up to four frozen
        samples enter the beams as valid.

@@ -1077,8 +1077,10 @@ decoders and the line queues. The fourth multiplier per channel takes the multip
 136 (87%). The line queues use 32 of the block RAMs that the other units leave free, which keeps 21 spare.
 
 As built, the units synthesize to 64,078 LUT4 equivalents (a CCU2C counted as two, a 16 x 4 distributed RAM as
-six) and 59,903 flip-flops with the hierarchy kept. The slices take 19,200 and the focus generators 12,532, the two
-largest shares. The image is placed at a higher logic count than that, because the flow moves every synchronous
-reset of fewer than 32 flip-flops into the logic: all eight flip-flops of a logic tile share one reset net, and
-hundreds of small reset groups leave the placer's legaliser without a compatible tile. The packed image has 76,207
-logic cells (91.1%) and 58,785 flip-flops (70.3%), and the run record of the second full-size run gives the details.
+six) and 59,903 flip-flops with the hierarchy kept, before the reset-group changes of the third full-size run. The
+slices take 19,200 and the focus generators 12,532, the two largest shares. The image flow moves every synchronous
+reset of fewer than 11 flip-flops into the logic, because all eight flip-flops of a logic tile share one reset
+net and hundreds of small reset groups leave the placer's legaliser without a compatible tile. It also leaves open
+the carry outputs that nothing reads and the carry inputs that a chain's first cell does not use, since nextpnr
+adds a cell at each. The packed image has 65,230 logic cells (78.0%) and 59,269 flip-flops (70.9%), and the run
+records of the full-size runs give the details.
