@@ -57,8 +57,8 @@ Top-row centre left free
 
 ``flow/floorplan.py`` now leaves the six centre DSP blocks of row 10 (columns 31 to 78) free and puts those slices
 on the middle row, which takes 12 slices instead of 6 (commit 6542cee). Two seeds ran with it on the same netlist,
-and both kept falling for longer and to a lower level than before, seed 2 levelling off near 13,100. Their
-annealed wirelength was 569,885 and 568,468:
+and both kept falling for longer and to a lower level than before, to 13,090 and 14,836 after passes 13 and 12,
+before they rose again and were stopped. Their annealed wirelength was 569,885 and 568,468:
 
 .. list-table:: Overused wires after router2 passes, top-row centre free
    :header-rows: 1
@@ -77,6 +77,9 @@ annealed wirelength was 569,885 and 568,468:
      - 16,558
    * - 13
      - 13,090
+     - 14,868
+   * - 17
+     - 15,353
      - 
 
 Router trials
