@@ -333,8 +333,8 @@ module interp_slice (
   // Multipliers 2 and 3 form the rounding constant 1 x 2^15 in the apodization slot, so the
   // tap sum adders can round both apodization products. Cycle 2 looks up phase 15, never a delay
   // phase, whose table entry is that constant for taps 2 and 3 and zero for taps 0 and 1, where
-  // the weights are added in. A constant forced in at the operand register would be a small reset
-  // group, which the placer cannot take.
+  // the weights are added in. A constant forced in at the operand register would be one more small
+  // reset group per slice, which the image flow turns into a LUT per bit.
   function automatic logic [17:0] coef_word(input logic [3:0] lookup, input int tap);
     if (lookup == 4'hf)
       return tap < 2 ? 18'd0 : 18'h08000;

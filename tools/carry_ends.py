@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Disconnect carry outputs that nothing reads, in a Yosys JSON netlist for nextpnr-ecp5."""
+"""Leave open the carry ports that nextpnr-ecp5 would give a cell of their own, in a Yosys JSON netlist."""
 import argparse
 import collections
 import json
