@@ -55,7 +55,7 @@ Met so far:
 | Murphi models of the link, law buffer and raw ring | all three complete their search with no error, 15 planted rule breaks caught (`make model`, outside CI) |
 | Pin plan | every port on a ball of the LFE5U-85F CABGA381, checked, and a pin-fit top packed, placed, routed and packed into a bitstream (`make pins-test pins-fit`) |
 | Unit testbenches against the bit-exact model | focus generators, slices and sums, back-end, capture and decoder, sequencer, SDRAM and DMA, host link, crossing library: all pass (`make test`) |
-| Whole image synthesized and packed for the device (CI) | 65,230 of 83,640 logic cells (78.0%), 59,269 flip-flops (70.9%), 184 of 208 DP16KD, 136 of 156 MULT18X18D at 3065849 (`make synth-check`); a clean-clone CI run at 2d644cc passed 24 of 24 targets in 17.5 minutes |
+| Whole image synthesized and packed for the device (CI) | 65,230 of 83,640 logic cells (78.0%), 59,269 flip-flops (70.9%), 184 of 208 DP16KD, 136 of 156 MULT18X18D at 3065849 (`make synth-check`); clean-clone CI runs at 2d644cc and 6542cee passed 24 of 24 targets in 17.5 and 14.6 minutes |
 | Out-of-context timing, a third above each clock | focus 165.5 to 181.7 MHz (160), slice 222.3 to 228.8 MHz (160), sums 356.3 to 359.6 MHz (160), back-end 113.4 to 120.7 MHz (107), capture and decoders 165.9 to 181.9 MHz (160, before chip 3's bit-clock watch was added), host 152.3 MHz (133), SDRAM 151.4 to 161.6 MHz (133), sequencer group 165.7 and 166.8 MHz on two of three seeds (160); see `runs/ooc_*.rst` |
 | Full-size placement | the image places with HeAP and the floorplan (slices on their DSP blocks, channel memories on the block RAMs below them, top-row centre free) in 13 to 15 minutes per seed, plus 12 to 17 minutes of annealing (`runs/full_run5.rst`, placement picture `runs/full_run5_placement.png`) |
 
