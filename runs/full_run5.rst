@@ -91,6 +91,15 @@ far lower (62,109 overused wires after the first pass) but fell by only about 50
 nineteenth. Both were stopped. A seed placed without timing-driven annealing (``--no-tmdriv``) ended its annealing
 at a wirelength of 601,000, no lower than the timing-driven seeds, and was stopped before routing.
 
+Placement picture
+-----------------
+
+``full_run5_placement.png`` shows seed 1 placed with the floorplan of 6542cee on the netlist of 3065849 and
+written with ``--no-route`` (HeAP 866 seconds, annealing 1,041 seconds, annealed wirelength 557,199): slices in red,
+focus generators in green, back-ends in yellow, the decoder in blue, the sequencer in orange, the host link in
+purple and the SDRAM side in cyan. The back-ends, the host link and the SDRAM side fill the upper middle and the
+upper right under the top pins. The placer's dp estimate for this seed is 49.0 MHz.
+
 Progress and what is next
 -------------------------
 
