@@ -39,8 +39,7 @@ def carry_independent(cell):
     return is_high(cell, "C0") and is_high(cell, "D0") and (int(init, 2) >> 12) & 0xF == 0
 
 
-def open_carry_starts(module):
-    count = readers(module)
+def open_carry_starts(module, count):
     opened = 0
     for cell in module.get("cells", {}).values():
         if cell["type"] != "CCU2C":
@@ -55,21 +54,20 @@ def open_carry_starts(module):
     return opened
 
 
-def open_carry_ends(module):
-    count = readers(module)
+def open_carry_ends(module, count):
     opened = 0
-    chains = 0
+    cells = 0
     for cell in module.get("cells", {}).values():
         if cell["type"] != "CCU2C":
             continue
-        chains += 1
+        cells += 1
         cout = cell["connections"].get("COUT")
         if cout is None or len(cout) != 1:
             raise SystemExit("carry_ends: a CCU2C without a one-bit COUT connection")
         if isinstance(cout[0], int) and count[cout[0]] == 0:
             cell["connections"]["COUT"] = ["x"]
             opened += 1
-    return chains, opened
+    return cells, opened
 
 
 def main():
@@ -84,8 +82,10 @@ def main():
     module = design.get("modules", {}).get(args.top)
     if module is None or "cells" not in module:
         raise SystemExit(f"carry_ends: {args.netlist} has no module {args.top} with cells")
-    cells, opened = open_carry_ends(module)
-    started = open_carry_starts(module)
+    # Opening a COUT takes away a driver, never a reader, so one count serves both passes
+    count = readers(module)
+    cells, opened = open_carry_ends(module, count)
+    started = open_carry_starts(module, count)
     with open(args.output, "w") as handle:
         json.dump(design, handle)
     print(f"carry_ends: {opened} of {cells} CCU2C carry outputs had no reader and were left open")
