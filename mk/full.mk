@@ -6,11 +6,14 @@ FULL_SEED  ?= 1
 # The primitives' simulation models give their ports; synthesis keeps them as black boxes
 FULL_PRIMS := $(sort $(wildcard sim/prims/*.v))
 # HeAP with a bounded number of attempts per cell: a cell that cannot be legalised stops the run with its name
-# instead of holding the legaliser for hours. The floorplan anchors each slice on its DSP block. router2, because
-# router1 still had 208,018 arcs to route after 27 minutes on the best of four seeds. Three threads per seed, so
-# that four seeds share the machine's cores, and router2's congestion maps kept for the run record.
-NEXTPNR_ARGS := --85k --package CABGA381 --speed 8 --placer heap --placer-heap-cell-placement-timeout 3000 \
-  --pre-place flow/floorplan.py --router router2 --threads 3
+# instead of holding the legaliser for hours. The floorplan anchors each slice on its DSP block. Placement and
+# routing are separate stages, so that a placement can be routed again without placing it anew. router2, because
+# router1 still had 208,018 arcs to route after 27 minutes on the best of four seeds, and routing for congestion
+# alone (tools/route_settings.py says why). Three threads per seed, so that four seeds share the machine's cores,
+# and router2's congestion maps kept for the run record.
+PLACE_ARGS := --85k --package CABGA381 --speed 8 --placer heap --placer-heap-cell-placement-timeout 3000 \
+  --pre-place flow/floorplan.py --threads 3
+ROUTE_ARGS := --85k --package CABGA381 --speed 8 --no-pack --no-place --router router2 --threads 3
 
 .PHONY: full-synth full-pnr full-pack full full-ci
 full-synth: $(FULL_DIR)/bf_top.json
@@ -27,25 +30,59 @@ $(FULL_DIR)/bf_top.json: $(FULL_DIR)/synth.json FORCE
 	  $(PYTHON) tools/carry_ends.py $< $@ --top bf_top
 
 # one seed per call; make full runs the four seeds side by side
+# The placement and the route are kept: make would remove them as intermediate files of the bitstream
+.PRECIOUS: $(FULL_DIR)/seed%/placed.json $(FULL_DIR)/seed%/bf_top.config
 full-pnr: $(FULL_DIR)/seed$(FULL_SEED)/bf_top.config
 
-$(FULL_DIR)/seed%/bf_top.config: $(FULL_DIR)/bf_top.json FORCE
+$(FULL_DIR)/seed%/placed.json: $(FULL_DIR)/bf_top.json FORCE
 	@mkdir -p $(FULL_DIR)/seed$*
-	$(PYTHON) tools/stage.py --stamp $(FULL_DIR)/seed$*/pnr.stamp --inputs $(FULL_DIR)/bf_top.json $(FULL_LPF) flow/floorplan.py mk/full.mk \
-	  --outputs $@ $(FULL_DIR)/seed$*/report.json -- \
-	  nextpnr-ecp5 $(NEXTPNR_ARGS) --seed $* --json $(FULL_DIR)/bf_top.json --lpf $(FULL_LPF) \
+	$(PYTHON) tools/stage.py --stamp $(FULL_DIR)/seed$*/place.stamp \
+	  --inputs $(FULL_DIR)/bf_top.json $(FULL_LPF) flow/floorplan.py --outputs $@ -- \
+	  nextpnr-ecp5 $(PLACE_ARGS) --seed $* --json $(FULL_DIR)/bf_top.json --lpf $(FULL_LPF) --no-route --write $@ \
+	  --log $(FULL_DIR)/seed$*/place.log
+
+# router2's own schedule (bounding boxes 3 tiles beyond each net, history weight 1, present-congestion weight
+# raised by 2 a pass) levelled off at 3,282 overused wires on the seed-2 placement of the current floorplan and then
+# climbed. Wider boxes give a net room to leave a crowded area and a slower schedule keeps the detours short; with
+# boxes 12 tiles wide, history weight 0.5 and the present weight raised by 0.5 a pass that placement routed after
+# 139 passes (sixth run record).
+# A route still running after ROUTE_TIMEOUT seconds is stopped and fails; the routes that finished took 1,390 to
+# 1,473 seconds of router2.
+ROUTE_TIMEOUT ?= 3600
+ROUTE_SETTINGS := --set router2/bbMargin/x=12 --set router2/bbMargin/y=12 --set router2/histCongWeight=0.5 \
+  --set router2/currCongWeightMult=0.5
+
+# A clock that misses its constraint ends nextpnr with status 1 after the route; tools/pnr_status.py passes that
+# case alone, checks that every clock is timed against its placement constraint, stops a route whose overuse has
+# climbed well away from its fewest for 40 passes, and the run record takes the achieved frequencies from the report.
+$(FULL_DIR)/seed%/bf_top.config: $(FULL_DIR)/seed%/placed.json FORCE
+	$(PYTHON) tools/stage.py --stamp $(FULL_DIR)/seed$*/route.stamp \
+	  --inputs $< $(FULL_DIR)/seed$*/place.log $(FULL_LPF) tools/route_settings.py tools/pnr_status.py \
+	  --outputs $@ $(FULL_DIR)/seed$*/report.json $(FULL_DIR)/seed$*/routed.json -- \
+	  sh -c 'rm -f $@ $(FULL_DIR)/seed$*/report.json $(FULL_DIR)/seed$*/routed.json && \
+	  $(PYTHON) tools/route_settings.py $< $(FULL_DIR)/seed$*/route_in.json $(ROUTE_SETTINGS) \
+	    --place-log $(FULL_DIR)/seed$*/place.log --clocks $(FULL_DIR)/seed$*/clocks.py && \
+	  $(PYTHON) tools/pnr_status.py --log $(FULL_DIR)/seed$*/pnr.log --place-log $(FULL_DIR)/seed$*/place.log \
+	    --outputs $@ $(FULL_DIR)/seed$*/report.json $(FULL_DIR)/seed$*/routed.json -- \
+	  timeout $(ROUTE_TIMEOUT) nextpnr-ecp5 $(ROUTE_ARGS) --json $(FULL_DIR)/seed$*/route_in.json --lpf $(FULL_LPF) \
+	  --pre-route $(FULL_DIR)/seed$*/clocks.py \
 	  --textcfg $@ --report $(FULL_DIR)/seed$*/report.json --write $(FULL_DIR)/seed$*/routed.json \
-	  --log $(FULL_DIR)/seed$*/pnr.log --router2-heatmap $(FULL_DIR)/seed$*/congestion
+	  --log $(FULL_DIR)/seed$*/pnr.log --router2-heatmap $(FULL_DIR)/seed$*/congestion'
 
 $(FULL_DIR)/seed%/bf_top.bit: $(FULL_DIR)/seed%/bf_top.config
 	ecppack --compress $< $@
 
 full-pack: $(FULL_DIR)/seed$(FULL_SEED)/bf_top.bit
 
+# Every seed runs to its end (-k); the summary lists the seeds that routed and those that did not, and the target
+# fails when any seed did not. The picture shows the placement of FULL_SEED, which exists whether or not it routed.
 full: full-synth
-	$(MAKE) --no-print-directory -j4 $(foreach s,$(FULL_SEEDS),$(FULL_DIR)/seed$(s)/bf_top.bit)
-	$(PYTHON) tools/pnr_report.py $(foreach s,$(FULL_SEEDS),$(FULL_DIR)/seed$(s)) --out $(FULL_DIR)/summary.rst
-	$(PYTHON) tools/placement_png.py $(FULL_DIR)/seed$(FULL_SEED)/routed.json $(FULL_DIR)/placement.png --depth 1 --merge-index --legend $(FULL_DIR)/placement.txt
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j4 $(foreach s,$(FULL_SEEDS),$(FULL_DIR)/seed$(s)/bf_top.bit) || status=1; \
+	$(PYTHON) tools/pnr_report.py $(foreach s,$(FULL_SEEDS),$(FULL_DIR)/seed$(s)) --out $(FULL_DIR)/summary.rst || status=1; \
+	$(PYTHON) tools/placement_png.py $(FULL_DIR)/seed$(FULL_SEED)/placed.json $(FULL_DIR)/placement.png --depth 1 \
+	  --merge-index --legend $(FULL_DIR)/placement.txt || status=1; \
+	exit $$status
 
 FORCE:
 
@@ -121,3 +158,62 @@ synth-cmp-test:
 	grep -q "model found: FAIL" $(CMP_DIR)/broken.log
 
 TEST_TARGETS += synth-check
+
+# The route stage's status check passes a routed run whose only errors are missed clocks, and refuses a route
+# that failed, a run that never reached the end of the route, a run that did not write its outputs, a route that
+# times a clock at other than its placement constraint, and stops a route whose overuse climbs away from its fewest
+PNR_STATUS_DIR := $(BUILD)/full/pnr-status
+
+.PHONY: pnr-status-test
+pnr-status-test:
+	@mkdir -p $(PNR_STATUS_DIR)
+	touch $(PNR_STATUS_DIR)/written
+	$(PYTHON) tools/pnr_status.py --log tests/cases/pnr_log_timing_fail.txt --outputs $(PNR_STATUS_DIR)/written -- false \
+	  | tee $(PNR_STATUS_DIR)/timing.txt
+	grep -q "routed; timing not met: .*clk_dp.*clk_usb" $(PNR_STATUS_DIR)/timing.txt
+	! $(PYTHON) tools/pnr_status.py --log tests/cases/pnr_log_route_fail.txt --outputs $(PNR_STATUS_DIR)/written -- false \
+	  > $(PNR_STATUS_DIR)/route.txt
+	grep -q "Failed to route arc" $(PNR_STATUS_DIR)/route.txt
+	! $(PYTHON) tools/pnr_status.py --log tests/cases/pnr_log_unrouted.txt --outputs $(PNR_STATUS_DIR)/written -- false \
+	  > $(PNR_STATUS_DIR)/unrouted.txt
+	grep -q "Routing complete.' is missing" $(PNR_STATUS_DIR)/unrouted.txt
+	! $(PYTHON) tools/pnr_status.py --log tests/cases/pnr_log_timing_fail.txt --outputs $(PNR_STATUS_DIR)/absent -- false \
+	  > $(PNR_STATUS_DIR)/absent.txt
+	grep -q "absent not written" $(PNR_STATUS_DIR)/absent.txt
+	! $(PYTHON) tools/pnr_status.py --log tests/cases/pnr_log_default_clock.txt --place-log tests/cases/pnr_log_place.txt \
+	  --outputs $(PNR_STATUS_DIR)/written -- true > $(PNR_STATUS_DIR)/default.txt
+	grep -q "clk_dp timed at 12.00 MHz after the route, 120.00 MHz in the placement" $(PNR_STATUS_DIR)/default.txt
+	$(PYTHON) tools/pnr_status.py --log tests/cases/pnr_log_timing_fail.txt --place-log tests/cases/pnr_log_place.txt \
+	  --outputs $(PNR_STATUS_DIR)/written -- false > $(PNR_STATUS_DIR)/kept.txt
+	! $(PYTHON) tools/pnr_status.py --log $(PNR_STATUS_DIR)/diverging.txt --poll 0.2 --outputs $(PNR_STATUS_DIR)/written -- \
+	  sh -c 'cp tests/cases/pnr_log_diverging.txt $(PNR_STATUS_DIR)/diverging.txt; exec sleep 20' > $(PNR_STATUS_DIR)/stall.txt
+	grep -q "router2 stopped at pass 60 with 5000 overused wires, 40 passes after its fewest (1000 at pass 20)" \
+	  $(PNR_STATUS_DIR)/stall.txt
+	! $(PYTHON) tools/pnr_status.py --log $(PNR_STATUS_DIR)/hovering.txt --poll 0.2 --outputs $(PNR_STATUS_DIR)/written -- \
+	  sh -c 'cp tests/cases/pnr_log_hovering.txt $(PNR_STATUS_DIR)/hovering.txt; sleep 1; exit 1' > $(PNR_STATUS_DIR)/hover.txt
+	grep -q "status 1 with no error" $(PNR_STATUS_DIR)/hover.txt
+	printf 'Info: Max frequency for clock   %s: %s MHz (PASS at %s MHz)\n' "'\$$glbnet\$$clk_dp'" 61.00 120.01 \
+	  "'\$$glbnet\$$clk_usb'" 70.00 100.00 > $(PNR_STATUS_DIR)/picosecond.txt
+	printf 'Info: Routing complete.\nInfo: Program finished normally.\n' >> $(PNR_STATUS_DIR)/picosecond.txt
+	$(PYTHON) tools/pnr_status.py --log $(PNR_STATUS_DIR)/picosecond.txt --place-log tests/cases/pnr_log_place.txt -- true
+
+TEST_TARGETS += pnr-status-test
+
+# The route settings tool turns timing-driven routing off and sets router2 in a placed netlist, writes the
+# placement's clock constraints as a script, and refuses a netlist that was not placed and a log with no clock
+.PHONY: route-settings-test
+route-settings-test:
+	@mkdir -p $(PNR_STATUS_DIR)
+	$(PYTHON) tools/route_settings.py tests/cases/route_settings_placed.json $(PNR_STATUS_DIR)/settings.json \
+	  --place-log tests/cases/pnr_log_place.txt --clocks $(PNR_STATUS_DIR)/clocks.py
+	grep -qF "CLOCKS = [('\$$glbnet\$$clk_dp', 120.0012), ('\$$glbnet\$$clk_usb', 99.9975)]" $(PNR_STATUS_DIR)/clocks.py
+	! $(PYTHON) tools/route_settings.py tests/cases/route_settings_placed.json $(PNR_STATUS_DIR)/none.json \
+	  --place-log tests/cases/route_settings_placed.json --clocks $(PNR_STATUS_DIR)/none.py 2> $(PNR_STATUS_DIR)/noclock.txt
+	grep -q "names no clock constraint" $(PNR_STATUS_DIR)/noclock.txt
+	$(PYTHON) -c "import json, sys; s = json.load(open('$(PNR_STATUS_DIR)/settings.json'))['modules']['top']['settings']; \
+	  sys.exit(0 if (s['router'], s['timing_driven']) == ('router2', '0' * 32) else 1)"
+	! $(PYTHON) tools/route_settings.py tests/cases/route_settings_unplaced.json $(PNR_STATUS_DIR)/unplaced.json \
+	  2> $(PNR_STATUS_DIR)/unplaced.txt
+	grep -q "is not placed" $(PNR_STATUS_DIR)/unplaced.txt
+
+TEST_TARGETS += route-settings-test

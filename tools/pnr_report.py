@@ -6,15 +6,34 @@ import pathlib
 import re
 import sys
 
+from pnr_status import PASS_LINE
+
 UTILIZATION = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "EHXPLLL",
                "TRELLIS_IO", "DCCA", "ECLKSYNCB", "CLKDIVF", "IDDRX2F", "DELAYG"]
+
+
+def unrouted(folder):
+    """Why a seed folder holds no finished route, or None when it does."""
+    log_path = folder / "pnr.log"
+    if not log_path.exists():
+        return "no route log"
+    text = log_path.read_text(errors="replace")
+    if "Info: Routing complete." in text and (folder / "report.json").exists():
+        return None
+    passes = [m.groups() for m in map(PASS_LINE.match, text.splitlines()) if m]
+    errors = re.findall(r"(?m)^ERROR: .*$", text)
+    if passes:
+        least = min(passes, key=lambda p: int(p[1]))
+        reason = (f"router2 stopped after pass {passes[-1][0]} with {passes[-1][1]} overused wires "
+                  f"(fewest {least[1]}, pass {least[0]})")
+    else:
+        reason = "the route did not start"
+    return reason + (f"; {errors[-1]}" if errors else "")
 
 
 def read_run(folder):
     report_path = folder / "report.json"
     log_path = folder / "pnr.log"
-    if not report_path.exists():
-        raise SystemExit(f"pnr_report: {report_path} is missing")
     report = json.loads(report_path.read_text())
     if "fmax" not in report or "utilization" not in report:
         raise SystemExit(f"pnr_report: {report_path} has no fmax or utilization section")
@@ -23,14 +42,8 @@ def read_run(folder):
         clocks[name] = (entry["achieved"], entry["constraint"])
     if not clocks:
         raise SystemExit(f"pnr_report: {report_path} lists no clock")
-    hold = []
-    if log_path.exists():
-        text = log_path.read_text(errors="replace")
-        hold = re.findall(r"(?m)^.*hold.*violat.*$", text, re.I)
-        if "Program finished normally" not in text and "Routing complete" not in text:
-            raise SystemExit(f"pnr_report: {log_path} does not show a finished route")
-    else:
-        raise SystemExit(f"pnr_report: {log_path} is missing")
+    text = log_path.read_text(errors="replace")
+    hold = re.findall(r"(?m)^.*hold.*violat.*$", text, re.I)
     paths = report.get("critical_paths", [])
     return report["utilization"], clocks, paths, hold
 
@@ -57,9 +70,18 @@ def main():
     parser.add_argument("--out", type=pathlib.Path, required=True)
     args = parser.parse_args()
 
-    runs = {folder.name: read_run(folder) for folder in args.runs}
+    failed = {folder.name: unrouted(folder) for folder in args.runs}
+    failed = {name: why for name, why in failed.items() if why}
+    runs = {folder.name: read_run(folder) for folder in args.runs if folder.name not in failed}
+    out = []
+    if failed:
+        out += ["Seeds without a finished route", ""] + [f"- {name}: {why}" for name, why in failed.items()] + [""]
+    if not runs:
+        args.out.write_text("\n".join(out + ["No seed routed."]) + "\n")
+        print("\n".join(out + ["No seed routed."]))
+        return 1
     first = next(iter(runs.values()))
-    out = ["Utilization (first seed)", "", "=================  =========  =========", "Resource           Used       Available",
+    out += ["Utilization (first routed seed)", "", "=================  =========  =========", "Resource           Used       Available",
            "=================  =========  ========="]
     for name in UTILIZATION:
         if name in first[0]:
@@ -80,13 +102,19 @@ def main():
     for name, run in runs.items():
         if run[3]:
             out += [f"Hold reports in {name}:", ""] + ["  " + h for h in run[3][:5]] + [""]
-    out += ["Worst paths of the first seed", "", "::", ""]
-    for path in first[2][:4]:
+    # the paths of the clocks furthest below their constraints first
+    def shortfall(path):
+        clock = path.get("to", "").split(" ", 1)[-1]
+        achieved, constraint = first[1].get(clock, (float("inf"), 1.0))
+        return achieved / constraint
+    out += ["Worst paths of the first routed seed, clocks furthest below their constraints first", "", "::", ""]
+    within = [p for p in first[2] if p.get("from") == p.get("to")]
+    for path in sorted(within, key=shortfall)[:4]:
         out += ["  " + line for line in worst_path_lines(path)]
         out.append("")
     args.out.write_text("\n".join(out) + "\n")
     print("\n".join(out))
-    return 0
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
