@@ -119,18 +119,22 @@ module bf_top (
   logic [31:0] raw_shot;
 
   // The sequencer marks a shot's first input sample with a pulse in phase 0 of the period in which that
-  // sample leaves the handover (fire + 11). The decoders and raw banks take their shot start with the
-  // sample at the end of phase 2, so the pulse is carried two cycles.
-  logic [1:0]  shot_start_delay, raw_freeze_delay;
-  logic        channel_shot_start, channel_raw_shot;
+  // sample leaves the handover (fire + 11). The decoder takes the pulse itself, and the raw banks take it
+  // with the sample at the end of phase 2, carried two cycles in one chain per chip so that no single
+  // register drives all 32 banks across the die.
+  logic [3:0][1:0] shot_start_delay, raw_freeze_delay;
+  logic [3:0]      channel_shot_start, channel_raw_shot;
 
-  always_ff @(posedge clk_dp) begin
-    shot_start_delay <= {shot_start_delay[0], shot_start && !dp_rst};
-    raw_freeze_delay <= {raw_freeze_delay[0], raw_freeze && !dp_rst};
+  for (genvar chip = 0; chip < 4; chip++) begin : g_start
+    (* keep *)
+    always_ff @(posedge clk_dp) begin
+      shot_start_delay[chip] <= {shot_start_delay[chip][0], shot_start && !dp_rst};
+      raw_freeze_delay[chip] <= {raw_freeze_delay[chip][0], raw_freeze && !dp_rst};
+    end
+
+    assign channel_shot_start[chip] = shot_start_delay[chip][1];
+    assign channel_raw_shot[chip]   = raw_freeze_delay[chip][1];
   end
-
-  assign channel_shot_start = shot_start_delay[1];
-  assign channel_raw_shot   = raw_freeze_delay[1];
 
   // Decoders, records and raw banks
   logic [CHANNELS-1:0]        rec_we;
@@ -146,7 +150,7 @@ module bf_top (
 
   golay_decoder decoder (
     .clk(clk_dp), .rst(dp_rst), .phase(dp_phase),
-    .x(handover_sample), .shot_start(channel_shot_start), .code(shot_code), .chip_length(shot_chip_length),
+    .x(handover_sample), .shot_start(shot_start), .code(shot_code), .chip_length(shot_chip_length),
     .present(shot_present), .shot_parity(shot_parity), .lost(shot_lost),
     .rec_we(rec_we), .rec_addr(rec_addr), .rec_wdata(rec_wdata), .lost_address(chip_lost_address)
   );
@@ -156,7 +160,8 @@ module bf_top (
 
     raw_bank raw (
       .clk(clk_dp), .rst(dp_rst), .phase(dp_phase),
-      .x(handover_sample[12*c +: 12]), .shot_start(channel_shot_start), .raw_shot(channel_raw_shot), .thaw(raw_thaw),
+      .x(handover_sample[12*c +: 12]), .shot_start(channel_shot_start[c/8]), .raw_shot(channel_raw_shot[c/8]),
+      .thaw(raw_thaw),
       .frozen(raw_frozen[c]), .raw_pending(raw_pending[c]),
       .sd_clk(clk_sd), .raw_raddr(raw_raddr), .raw_rdata(raw_rdata[c])
     );

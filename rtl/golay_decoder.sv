@@ -10,7 +10,7 @@ module golay_decoder #(
   input  logic                           rst,
   input  logic [2:0]                     phase,
 
-  // Taken at the end of the phase-2 cycle
+  // Taken at the end of the phase-2 cycle, except shot_start, which is taken at the end of phase 0
   input  logic [8*CHIPS-1:0][11:0]       x,
   input  logic                           shot_start,
   input  logic                           code,
@@ -27,92 +27,109 @@ module golay_decoder #(
   localparam int SAMPLES  = 2048;
   localparam int CHANNELS = 8 * CHIPS;
 
-  // Shot settings, taken with input 0
-  logic             code_now;
-  logic [4:0]       length_now;
-  logic [CHIPS-1:0] present_now;
-  logic             parity_now;
-  logic [4:0]       length_next;
+  // Shot control, one copy per chip so that each copy sits with its chip's channels. A copy takes the shot
+  // start at the end of phase 0 into a register of its own and runs one cycle ahead, at the end of phase 1, so
+  // the record ports and line pointers load its results at the end of phase 2 with no logic in between.
+  // Everything it reads is held through phases 1 and 2 of a period, so it computes what the same control at
+  // the end of phase 2 would.
+  logic [CHIPS-1:0]             write_ahead;
+  logic [CHIPS-1:0][10:0]       address_ahead;
+  logic [CHIPS-1:0][3:0]        slot_ahead;
+  logic [CHIPS-1:0][3:0]        back_ahead;
+  logic [CHIPS-1:0]             code_now;
+  logic [CHIPS-1:0]             parity_now;
+  logic [CHIPS-1:0]             valid_next;
 
-  assign length_next = shot_start ? chip_length : length_now;
+  for (genvar chip = 0; chip < CHIPS; chip++) begin : g_control
+    logic start_early;
+    logic start_late;
 
-  always_ff @(posedge clk)
-    if (phase[2] && shot_start) begin
-      code_now    <= code;
-      length_now  <= chip_length;
-      present_now <= present;
-      parity_now  <= shot_parity;
+    (* keep *)
+    always_ff @(posedge clk) begin
+      start_early <= shot_start && phase[0] && !rst;
+      start_late  <= start_early;
     end
 
-  // Line slot of the sample, and the slot L samples back. The 2L and 4L delays are chains of L delays, so
-  // every line is 16 words deep and reads at the same slot.
-  logic [3:0] slot;
-  logic [3:0] slot_next;
-  logic [3:0] back_next;
+    // Line slot of the sample, and the slot L samples back. The 2L and 4L delays are chains of L delays, so
+    // every line is 16 words deep and reads at the same slot.
+    logic [4:0]  length_now;
+    logic [4:0]  length_next;
+    logic [3:0]  slot_next;
 
-  assign slot_next = slot + 4'd1;
-  assign back_next = slot_next - length_next[3:0];
+    assign length_next = start_early ? chip_length : length_now;
+    assign slot_next   = slot_ahead[chip] + 4'd1;
 
-  always_ff @(posedge clk)
-    if (phase[2]) slot <= slot_next;
+    // Shot sequence: 7L + 3 inputs before the first write, then one write per input for 2048 addresses
+    logic        waiting;
+    logic        writing;
+    logic [6:0]  wait_count;
+    logic [6:0]  lead_in;
+    logic [10:0] address_next;
+    logic        busy;
+    logic        was_writing;
 
-  // Shot sequence: 7L + 3 inputs before the first write, then one write per input for 2048 addresses
-  logic        waiting;
-  logic        writing;
-  logic [6:0]  wait_count;
-  logic [6:0]  lead_in;
-  logic [10:0] address;
-  logic        write_next;
-  logic [10:0] address_next;
+    assign lead_in      = 7'({length_next, 3'b000} - {2'b00, length_next}) + 7'd3;
+    assign address_next = start_early ? address_ahead[chip] :
+                          waiting ? (wait_count == 7'd1 ? '0 : address_ahead[chip]) :
+                          writing ? address_ahead[chip] + 11'd1 : address_ahead[chip];
 
-  assign lead_in      = 7'({length_next, 3'b000} - {2'b00, length_next}) + 7'd3;
-  assign write_next   = writing || (waiting && wait_count == 7'd1);
-  assign address_next = shot_start ? address : waiting ? (wait_count == 7'd1 ? '0 : address) :
-                        writing ? address + 11'd1 : address;
+    always_ff @(posedge clk) begin
+      if (phase[1]) begin
+        slot_ahead[chip]    <= slot_next;
+        back_ahead[chip]    <= slot_next - length_next[3:0];
+        address_ahead[chip] <= address_next;
+        write_ahead[chip]   <= writing || (waiting && wait_count == 7'd1);
+        busy                <= start_early || waiting || writing;
+        was_writing         <= writing;
 
-  always_ff @(posedge clk) begin
-    if (phase[2]) begin
-      address <= address_next;
-
-      if (shot_start) begin
-        waiting    <= 1'b1;
-        writing    <= 1'b0;
-        wait_count <= lead_in;
-      end else if (waiting) begin
-        wait_count <= wait_count - 7'd1;
-        if (wait_count == 7'd1) begin
-          waiting <= 1'b0;
-          writing <= 1'b1;
+        if (start_early) begin
+          length_now <= chip_length;
+          waiting    <= 1'b1;
+          writing    <= 1'b0;
+          wait_count <= lead_in;
+        end else if (waiting) begin
+          wait_count <= wait_count - 7'd1;
+          if (wait_count == 7'd1) begin
+            waiting <= 1'b0;
+            writing <= 1'b1;
+          end
+        end else if (writing) begin
+          if (address_ahead[chip] == 11'(SAMPLES - 2)) writing <= 1'b0;
         end
-      end else if (writing) begin
-        if (address == 11'(SAMPLES - 2)) writing <= 1'b0;
+      end
+
+      if (rst) begin
+        waiting           <= 1'b0;
+        writing           <= 1'b0;
+        write_ahead[chip] <= 1'b0;
       end
     end
 
-    if (rst) begin
-      waiting <= 1'b0;
-      writing <= 1'b0;
-    end
-  end
+    // Shot settings, taken with input 0
+    logic present_now;
 
-  // Losses per chip: the word written now is the lost address when the first loss comes with this input
-  logic [CHIPS-1:0] valid_next;
+    always_ff @(posedge clk)
+      if (phase[2] && start_late) begin
+        code_now[chip]   <= code;
+        present_now      <= present[chip];
+        parity_now[chip] <= shot_parity;
+      end
 
-  for (genvar chip = 0; chip < CHIPS; chip++) begin : g_chip
+    // Losses: the word written now is the lost address when the first loss comes with this input
     logic lost_now;
     logic lost_seen;
 
-    assign lost_now         = lost[chip] && (shot_start || waiting || writing);
-    assign valid_next[chip] = present_now[chip] && !lost_seen && !lost_now;
+    assign lost_now         = lost[chip] && busy;
+    assign valid_next[chip] = present_now && !lost_seen && !lost_now;
 
     always_ff @(posedge clk) begin
       if (phase[2]) begin
-        if (shot_start) begin
+        if (start_late) begin
           lost_seen          <= lost_now;
           lost_address[chip] <= lost_now ? 12'd0 : 12'(SAMPLES);
         end else if (lost_now && !lost_seen) begin
           lost_seen          <= 1'b1;
-          lost_address[chip] <= writing ? {1'b0, address + 11'd1} : 12'd0;
+          lost_address[chip] <= was_writing ? {1'b0, address_ahead[chip]} : 12'd0;
         end
       end
 
@@ -132,8 +149,8 @@ module golay_decoder #(
     (* keep *)
     always_ff @(posedge clk)
       if (phase[2]) begin
-        slot_local <= slot_next;
-        back_local <= back_next;
+        slot_local <= slot_ahead[c/8];
+        back_local <= back_ahead[c/8];
       end
 
     // Stage inputs
@@ -166,8 +183,8 @@ module golay_decoder #(
     logic signed [13:0] u1_wide;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign x_signed = x_now ^ {12{code_now}};
-    assign u1_wide  = {x_four[11], x_four, 1'b1} + {x_signed[11], x_signed, code_now};
+    assign x_signed = x_now ^ {12{code_now[c/8]}};
+    assign u1_wide  = {x_four[11], x_four, 1'b1} + {x_signed[11], x_signed, code_now[c/8]};
 
     always_ff @(posedge clk)
       if (phase[0]) u1 <= u1_wide[13:1];
@@ -200,9 +217,9 @@ module golay_decoder #(
     (* keep *)
     always_ff @(posedge clk) begin
       if (phase[2]) begin
-        rec_wdata[c] <= {parity_now, valid_next[c/8], y_hold};
-        rec_addr[c]  <= address_next;
-        rec_we[c]    <= write_next;
+        rec_wdata[c] <= {parity_now[c/8], valid_next[c/8], y_hold};
+        rec_addr[c]  <= address_ahead[c/8];
+        rec_we[c]    <= write_ahead[c/8];
       end else begin
         rec_we[c] <= 1'b0;
       end
