@@ -147,11 +147,28 @@ module backend #(
   logic [2:0]        line_nshift;
   logic signed [15:0] line_correction;
 
+  // The descriptor crossing sits between dp and be, so its word is held in a register here before any
+  // logic reads it; a sample is discarded only while neither the crossing nor the hold has a descriptor
+  logic         held_valid;
+  logic [127:0] held;
+
   assign datapath_rst = rst || source_rst;
-  assign take_desc    = state == WAIT_DESC && desc_valid && !datapath_rst;
-  assign discard      = state == WAIT_DESC && !desc_valid && smp_valid && !datapath_rst;
+  assign desc_ready   = desc_valid && !held_valid && !datapath_rst;
+  assign take_desc    = state == WAIT_DESC && held_valid && !datapath_rst;
+  assign discard      = state == WAIT_DESC && !held_valid && !desc_valid && smp_valid && !datapath_rst;
   assign pop          = state == SHOT && phase[0] && smp_valid && !datapath_rst;
-  assign desc_ready   = take_desc;
+
+  always_ff @(posedge clk) begin
+    if (desc_ready)
+      held <= desc;
+
+    if (datapath_rst)
+      held_valid <= 1'b0;
+    else if (desc_ready)
+      held_valid <= 1'b1;
+    else if (take_desc)
+      held_valid <= 1'b0;
+  end
 
   // The shot's tail record (final CLAMPED, chips lost in the shot, encoder counts at its fire) follows
   // the line in dp and is matched here by the low bits of the shot number. An older tail is a leftover
@@ -167,7 +184,7 @@ module backend #(
   assign adopt        = take_desc && slopes_ready;
   assign line_first   = pop && shot_used && shot_last && sample_index == 11'd0;
   assign line_abort   = source_rst && state != WAIT_DESC && shot_used && shot_last;
-  assign next_count   = desc[0] ? 8'd1 : (group_count == 8'hFF ? group_count : group_count + 8'd1);
+  assign next_count   = held[0] ? 8'd1 : (group_count == 8'hFF ? group_count : group_count + 8'd1);
 
   // The correction depends only on N / 2^nshift, so N is shifted up until bit 7 is set and the
   // table is read at {01, bits 6:1}, which leaves 64 entries of the 256 to decode
@@ -209,10 +226,10 @@ module backend #(
           if (take_desc) begin
             state        <= SHOT;
             sample_index <= '0;
-            shot_used    <= desc[0] || in_group;
-            shot_first   <= desc[0];
-            shot_last    <= desc[1] && (desc[0] || in_group);
-            in_group     <= (desc[0] || in_group) && !desc[1];
+            shot_used    <= held[0] || in_group;
+            shot_first   <= held[0];
+            shot_last    <= held[1] && (held[0] || in_group);
+            in_group     <= (held[0] || in_group) && !held[1];
           end
 
         SHOT:
@@ -265,7 +282,7 @@ module backend #(
       line_correction <= '0;
     end else begin
       if (take_desc)
-        shot_number_low <= desc[58:32];
+        shot_number_low <= held[58:32];
 
       if (tail_match && state == TAIL && shot_used) begin
         group_clamped <= group_clamped || tail[4];
@@ -275,27 +292,27 @@ module backend #(
         last_encoder1 <= tail[95:64];
       end
 
-      if (take_desc && (desc[0] || in_group)) begin
+      if (take_desc && (held[0] || in_group)) begin
         group_count     <= next_count;
         line_nshift     <= average_shift(next_count);
         line_correction <= group_correction(next_count);
-        last_shot       <= desc[63:32];
-        last_encoder0   <= desc[95:64];
-        last_encoder1   <= desc[127:96];
-        if (desc[0]) begin
+        last_shot       <= held[63:32];
+        last_encoder0   <= held[95:64];
+        last_encoder1   <= held[127:96];
+        if (held[0]) begin
           group_late     <= 1'b0;
           group_early    <= 1'b0;
-          group_clamped  <= desc[2];
-          group_changed  <= desc[3] || desc[11:8] != 4'd0 || desc[15:12] != 4'd0;
-          group_present  <= desc[7:4];
-          group_lost     <= desc[11:8];
-          group_rejoined <= desc[15:12];
-          group_law      <= desc[28:16];
+          group_clamped  <= held[2];
+          group_changed  <= held[3] || held[11:8] != 4'd0 || held[15:12] != 4'd0;
+          group_present  <= held[7:4];
+          group_lost     <= held[11:8];
+          group_rejoined <= held[15:12];
+          group_law      <= held[28:16];
         end else begin
-          group_clamped  <= group_clamped || desc[2];
-          group_changed  <= group_changed || desc[3] || desc[11:8] != 4'd0 || desc[15:12] != 4'd0;
-          group_lost     <= group_lost | desc[11:8];
-          group_rejoined <= group_rejoined | desc[15:12];
+          group_clamped  <= group_clamped || held[2];
+          group_changed  <= group_changed || held[3] || held[11:8] != 4'd0 || held[15:12] != 4'd0;
+          group_lost     <= group_lost | held[11:8];
+          group_rejoined <= group_rejoined | held[15:12];
         end
       end
 
@@ -497,6 +514,6 @@ module backend #(
   );
 
   logic unused;
-  assign unused = ^{phase[1], desc[31:29], gained_tag[10:0]};
+  assign unused = ^{phase[1], held[31:29], gained_tag[10:0]};
 
 endmodule
