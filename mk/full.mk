@@ -13,7 +13,9 @@ FULL_PRIMS := $(sort $(wildcard sim/prims/*.v))
 # and router2's congestion maps kept for the run record.
 PLACE_ARGS := --85k --package CABGA381 --speed 8 --placer heap --placer-heap-cell-placement-timeout 3000 \
   --pre-place flow/floorplan.py --threads 3
-ROUTE_ARGS := --85k --package CABGA381 --speed 8 --no-pack --no-place --router router2 --threads 3
+# The report carries every net's routed delays, from which tools/net_delays.py lists the longest nets per clock
+ROUTE_ARGS := --85k --package CABGA381 --speed 8 --no-pack --no-place --router router2 --threads 3 \
+  --detailed-timing-report
 
 .PHONY: full-synth full-pnr full-pack full full-ci
 full-synth: $(FULL_DIR)/bf_top.json
@@ -80,6 +82,8 @@ full: full-synth
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j4 $(foreach s,$(FULL_SEEDS),$(FULL_DIR)/seed$(s)/bf_top.bit) || status=1; \
 	$(PYTHON) tools/pnr_report.py $(foreach s,$(FULL_SEEDS),$(FULL_DIR)/seed$(s)) --out $(FULL_DIR)/summary.rst || status=1; \
+	for s in $(FULL_SEEDS); do if [ -f $(FULL_DIR)/seed$$s/report.json ]; then \
+	  $(PYTHON) tools/net_delays.py $(FULL_DIR)/seed$$s/report.json > $(FULL_DIR)/seed$$s/nets.txt || status=1; fi; done; \
 	$(PYTHON) tools/placement_png.py $(FULL_DIR)/seed$(FULL_SEED)/placed.json $(FULL_DIR)/placement.png --depth 1 \
 	  --merge-index --legend $(FULL_DIR)/placement.txt || status=1; \
 	exit $$status
@@ -217,3 +221,16 @@ route-settings-test:
 	grep -q "is not placed" $(PNR_STATUS_DIR)/unplaced.txt
 
 TEST_TARGETS += route-settings-test
+
+# The net listing groups a report's nets by name and refuses a report without the detailed section
+.PHONY: net-delays-test
+net-delays-test:
+	@mkdir -p $(PNR_STATUS_DIR)
+	$(PYTHON) tools/net_delays.py tests/cases/net_report_small.json --clock clk_dp > $(PNR_STATUS_DIR)/nets.txt
+	grep -q "4.25      2      1       2  decoder.g_control\[\*\].address_ahead\[\*\] (decoder.rec_addr\[5\])" \
+	  $(PNR_STATUS_DIR)/nets.txt
+	! grep -q clk_usb $(PNR_STATUS_DIR)/nets.txt
+	! $(PYTHON) tools/net_delays.py tests/cases/route_settings_placed.json 2> $(PNR_STATUS_DIR)/nets_missing.txt
+	grep -q "no detailed_net_timings section" $(PNR_STATUS_DIR)/nets_missing.txt
+
+TEST_TARGETS += net-delays-test
