@@ -191,9 +191,13 @@ per channel. We checked this form against the direct sum above in NumPy for L = 
 random 12-bit inputs, and every output matched, and the decoder testbench compares the RTL with the model for L = 1,
 8 and 16 with full-scale inputs.
 
-The shot control (lead-in count, record address, line slots) is the same for every channel, so one control serves
-all 32 decoders. The loss state and the valid bit are kept per chip. Each channel keeps its own registered copy of
-the line slots and of its record write port, so that these nets stay short wherever its slice is placed.
+The shot control (lead-in count, record address, line slots) is the same for every channel. We keep one copy per
+chip, next to the chip's eight decoders, because one shared copy drove the record address registers of all 32
+slices across the die and was the worst ``dp`` path of the sixth full-size run (19.8 ns). Each copy takes the
+sequencer's shot start at the end of phase 0 and runs one cycle ahead, at the end of phase 1, so the record ports
+load its results at the end of phase 2 without logic between. The loss state and the valid bit are kept per chip.
+Each channel keeps its own registered copy of the line slots and of its record write port, so that these nets stay
+short wherever its slice is placed.
 
 The correlator is causal, so its output at input sample n is the correlation for address n - 7L. Written at address
 n, every echo would appear 7L samples later than it arrived, and the beams would be focused for the wrong depth. The
@@ -360,7 +364,9 @@ bits at address {half, channel[4:0], word[3:0]}:
 The DMA writes the law's fields as they are, and the generators apply the clamps, so a law that breaks a rule is
 treated the same way wherever it came from. Inside the unit the segment words and the header words sit in two
 memories read in parallel (two DP16KD per beam, four in all against the plan's six), so a load of all 32 channels
-takes 72 ``dp`` cycles (24 sample periods). After the load, a sweep visits one channel per cycle. It reads the
+takes 73 ``dp`` cycles (about 24 sample periods). Each group of eight generators takes the law words, the sample
+enables and the line settings from its own registered copy, because one shared copy drove all 32 generators across
+the die, and the copy costs the load its 73rd cycle. After the load, a sweep visits one channel per cycle. It reads the
 segment that a generator is missing or, when none is, the next word of a scan over every segment of the law, so
 CLAMPED also covers segments that the line never reaches. The lead table does not live in the law buffer. The DMA
 writes it into the sequencer's own table, which selects lead[mask] at the start of each shot.
@@ -1083,4 +1089,5 @@ reset of fewer than 11 flip-flops into the logic, because all eight flip-flops o
 net and hundreds of small reset groups leave the placer's legaliser without a compatible tile. It also leaves open
 the carry outputs that nothing reads and the carry inputs that a chain's first cell does not use, since nextpnr
 adds a cell at each. The packed image has 65,230 logic cells (78.0%) and 59,269 flip-flops (70.9%), and the run
-records of the full-size runs give the details.
+records of the full-size runs give the details. With the floorplan of ``flow/floorplan.py`` the image places and
+routes, but its clocks do not yet meet their constraints (sixth full-size run record).

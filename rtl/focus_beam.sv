@@ -93,6 +93,7 @@ module focus_beam (
   logic       half;
   logic       clear;
   logic       fill_done;
+  logic       fill_landed;
 
   assign load_slot = load ? 6'd0 : load_count;
 
@@ -112,7 +113,7 @@ module focus_beam (
         if (load_count == 6'd63)
           loading <= 1'b0;
       end
-      if (fill_done)
+      if (fill_landed)
         loaded <= 1'b1;
     end
   end
@@ -319,18 +320,17 @@ module focus_beam (
 
   // line timing
   // Samples are captured in phase 1 and output in phase 2, so that the outputs change as phase 0 begins.
+  // This copy gives the beam outputs; the generators run on their groups' copies below.
   logic        running;
   logic [10:0] capture_index;
   logic        final_capture;
-  logic        final_advance;
-  logic [10:0] join_index;
   logic        start_soon;
   logic        capture_soon;
-  logic        advance_soon;
+  logic        capture_en;
+  logic        output_en;
 
   assign start_soon   = phase[0] && start;
   assign capture_soon = phase[0] && (start || (running && !final_capture));
-  assign advance_soon = phase[0] && (start || (running && !final_advance));
 
   always_ff @(posedge clk) begin
     if (rst || load)
@@ -345,74 +345,121 @@ module focus_beam (
     if (capture_soon)
       capture_index <= start ? 11'd0 : capture_index + 11'd1;
     final_capture <= capture_index == LAST_SAMPLE;
-    final_advance <= capture_index >= LAST_SAMPLE - 11'd1;
 
-    // join_index leads capture_index by a cycle, so that the generators can register their join
-    // comparison, and rests at 0 between lines, ready for the first sample.
-    if (phase[2])
-      join_index <= running && !final_capture ? capture_index + 11'd1 : 11'd0;
-  end
-
-  // sample enables and line settings
-  // One copy serves all 32 generators, which hold no ready flag of their own, so start must not come
-  // before loaded. The settings are taken at start because the ports may change during the line.
-  logic        capture_en;
-  logic        output_en;
-  logic        advance_en;
-  logic        phase_en;
-  logic        index_en;
-  logic [3:0]  line_present;
-  logic [10:0] lead_limit;
-  logic        far_lead;
-
-  always_ff @(posedge clk) begin
     capture_en <= capture_soon;
     output_en  <= capture_en;
-    advance_en <= advance_soon;
-    phase_en   <= advance_en;
-    index_en   <= phase_en;
-
-    if (start_soon) begin
-      line_present <= present_mask;
-      lead_limit   <= {1'b0, lead} + ALLOW;
-      far_lead     <= lead > 10'd768;
-    end
   end
 
   // generators
+  // Each group of eight generators gets its own copy of the line timing, the line settings and the fill
+  // bus, so that no register drives all 32 generators across the die. The fill bus takes one cycle more
+  // there, so loaded waits a cycle for it too. The generators hold no ready flag of their own, so start
+  // must not come before loaded. The settings are taken at start because the ports may change during the
+  // line. join_index leads the capture index by a cycle, so that the generators can register their join
+  // comparison, and rests at 0 between lines, ready for the first sample.
   logic [31:0] timely;
   logic [31:0] flagged;
 
-  for (genvar c = 0; c < 32; c++) begin : channel
-    focus_gen generator (
-      .clk           (clk),
-      .clear         (clear),
-      .capture_en    (capture_en),
-      .advance_en    (advance_en),
-      .phase_en      (phase_en),
-      .index_en      (index_en),
-      .output_en     (output_en),
-      .join_index    (join_index),
-      .present       (line_present[c / 8]),
-      .lead_limit    (lead_limit),
-      .far_lead      (far_lead),
-      .fill_select   (fill_select[c]),
-      .fill_start    (fill_start),
-      .fill_aperture (fill_aperture),
-      .fill_first    (fill_first),
-      .fill_segment  (fill_segment),
-      .fill_tag      (fill_tag),
-      .fill_header   (fill_header),
-      .fill_data     (fill_data),
-      .need          (need[c]),
-      .want          (want[c]),
-      .timely        (timely[c]),
-      .flagged       (flagged[c]),
-      .out_index     (out_index[10 * c +: 10]),
-      .out_phase     (out_phase[4 * c +: 4]),
-      .out_weight    (out_weight[16 * c +: 16]),
-      .out_active    (out_active[c])
-    );
+  always_ff @(posedge clk)
+    fill_landed <= fill_done && !rst && !load;
+
+  for (genvar g = 0; g < 4; g++) begin : group
+    logic        group_running;
+    logic [10:0] group_capture_index;
+    logic        group_final_capture;
+    logic        group_final_advance;
+    logic        group_capture_soon;
+    logic        group_advance_soon;
+    logic        capture_en_copy, output_en_copy, advance_en_copy, phase_en_copy, index_en_copy;
+    logic        clear_copy;
+    logic [10:0] join_index_copy;
+    logic        present_copy;
+    logic [10:0] lead_limit_copy;
+    logic        far_lead_copy;
+    logic [7:0]  select_copy;
+    logic        start_copy, aperture_copy, first_copy, segment_copy;
+    logic [2:0]  tag_copy;
+    logic [29:0] header_copy;
+    logic [31:0] data_copy;
+
+    assign group_capture_soon = phase[0] && (start || (group_running && !group_final_capture));
+    assign group_advance_soon = phase[0] && (start || (group_running && !group_final_advance));
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst || load)
+        group_running <= 1'b0;
+      else if (phase[0]) begin
+        if (start)
+          group_running <= 1'b1;
+        else if (group_final_capture)
+          group_running <= 1'b0;
+      end
+
+      if (group_capture_soon)
+        group_capture_index <= start ? 11'd0 : group_capture_index + 11'd1;
+      group_final_capture <= group_capture_index == LAST_SAMPLE;
+      group_final_advance <= group_capture_index >= LAST_SAMPLE - 11'd1;
+
+      if (phase[2])
+        join_index_copy <= group_running && !group_final_capture ? group_capture_index + 11'd1 : 11'd0;
+
+      capture_en_copy <= group_capture_soon;
+      output_en_copy  <= capture_en_copy;
+      advance_en_copy <= group_advance_soon;
+      phase_en_copy   <= advance_en_copy;
+      index_en_copy   <= phase_en_copy;
+      clear_copy      <= load || rst;
+
+      if (start_soon) begin
+        present_copy    <= present_mask[g];
+        lead_limit_copy <= {1'b0, lead} + ALLOW;
+        far_lead_copy   <= lead > 10'd768;
+      end
+
+      select_copy   <= fill_select[8 * g +: 8] & {8{!load}};
+      start_copy    <= fill_start;
+      aperture_copy <= fill_aperture;
+      first_copy    <= fill_first;
+      segment_copy  <= fill_segment;
+      tag_copy      <= fill_tag;
+      header_copy   <= fill_header;
+      data_copy     <= fill_data;
+    end
+
+    for (genvar k = 0; k < 8; k++) begin : channel
+      localparam int C = 8 * g + k;
+
+      focus_gen generator (
+        .clk           (clk),
+        .clear         (clear_copy),
+        .capture_en    (capture_en_copy),
+        .advance_en    (advance_en_copy),
+        .phase_en      (phase_en_copy),
+        .index_en      (index_en_copy),
+        .output_en     (output_en_copy),
+        .join_index    (join_index_copy),
+        .present       (present_copy),
+        .lead_limit    (lead_limit_copy),
+        .far_lead      (far_lead_copy),
+        .fill_select   (select_copy[k]),
+        .fill_start    (start_copy),
+        .fill_aperture (aperture_copy),
+        .fill_first    (first_copy),
+        .fill_segment  (segment_copy),
+        .fill_tag      (tag_copy),
+        .fill_header   (header_copy),
+        .fill_data     (data_copy),
+        .need          (need[C]),
+        .want          (want[C]),
+        .timely        (timely[C]),
+        .flagged       (flagged[C]),
+        .out_index     (out_index[10 * C +: 10]),
+        .out_phase     (out_phase[4 * C +: 4]),
+        .out_weight    (out_weight[16 * C +: 16]),
+        .out_active    (out_active[C])
+      );
+    end
   end
 
   // beam outputs
