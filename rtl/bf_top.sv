@@ -155,6 +155,15 @@ module bf_top (
     .rec_we(rec_we), .rec_addr(rec_addr), .rec_wdata(rec_wdata), .lost_address(chip_lost_address)
   );
 
+  // The DMA's read address reaches each chip's raw banks through a register of the chip's own
+  logic [3:0][10:0] raw_raddr_chip;
+
+  for (genvar chip = 0; chip < 4; chip++) begin : g_raw_address
+    (* keep *)
+    always_ff @(posedge clk_sd)
+      raw_raddr_chip[chip] <= raw_raddr;
+  end
+
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     assign lost_address[c] = chip_lost_address[c/8];
 
@@ -163,7 +172,7 @@ module bf_top (
       .x(handover_sample[12*c +: 12]), .shot_start(channel_shot_start[c/8]), .raw_shot(channel_raw_shot[c/8]),
       .thaw(raw_thaw),
       .frozen(raw_frozen[c]), .raw_pending(raw_pending[c]),
-      .sd_clk(clk_sd), .raw_raddr(raw_raddr), .raw_rdata(raw_rdata[c])
+      .sd_clk(clk_sd), .raw_raddr(raw_raddr_chip[c/8]), .raw_rdata(raw_rdata[c])
     );
   end
 

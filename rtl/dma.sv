@@ -317,38 +317,44 @@ module dma #(
   assign ring_full  = write_slot == {!read_slot[RING], read_slot[RING-1:0]};
   assign want_drain = drain_state == DRAIN_RUN && drain_ready >= 5'd8 && drain_issued != SLOT_BURSTS;
 
-  // raw bank reads: address, bank output, two mux stages, then the burst FIFO
-  logic [3:0]        source_valid;
-  logic [2:0][4:0]   source_channel;
-  logic [3:0][11:0]  source_group;
-  logic [11:0]       source_sample;
-  logic [4:0]        drain_count;
-  logic [15:0]       drain_head;
-  logic              drain_empty;
-  logic              drain_flush;
-  logic [2:0]        in_flight;
-  logic              source_next;
+  // raw bank reads: address, the chips' address copies, bank output and its register, two mux stages, then the
+  // burst FIFO. The banks sit across the whole die, so the address reaches them through one register per chip
+  // and their words come out of the block RAM output register.
+  localparam int READ_CYCLES = 3;
+  localparam int STAGES      = READ_CYCLES + 3;
 
-  assign in_flight   = 3'(source_valid[0]) + 3'(source_valid[1]) + 3'(source_valid[2]) + 3'(source_valid[3]);
+  logic [STAGES-1:0]      source_valid;
+  logic [STAGES-2:0][4:0] source_channel;
+  logic [3:0][11:0]       source_group;
+  logic [11:0]            source_sample;
+  logic [4:0]             drain_count;
+  logic [15:0]            drain_head;
+  logic                   drain_empty;
+  logic                   drain_flush;
+  logic [2:0]             in_flight;
+  logic                   source_next;
+
+  always_comb begin
+    in_flight = '0;
+    for (int s = 0; s < STAGES; s++)
+      in_flight = in_flight + 3'(source_valid[s]);
+  end
+
   assign source_next = drain_state == DRAIN_RUN && !source_count[16] && 5'(in_flight) + drain_count < 5'd16;
   assign drain_flush = handshake_reset || drain_state == DRAIN_TAKE;
 
   always_ff @(posedge clk) begin
-    source_valid[0] <= source_next;
+    source_valid <= {source_valid[STAGES-2:0], source_next};
     if (source_next) begin
       raw_raddr         <= source_count[10:0];
       source_channel[0] <= source_count[15:11];
     end
-    source_valid[1]   <= source_valid[0];
-    source_channel[1] <= source_channel[0];
+    for (int s = 1; s < STAGES - 1; s++)
+      source_channel[s] <= source_channel[s-1];
 
-    source_valid[2]   <= source_valid[1];
-    source_channel[2] <= source_channel[1];
     for (int g = 0; g < 4; g++)
-      source_group[g] <= raw_rdata[12 * (8 * g + int'(source_channel[1][2:0])) +: 12];
-
-    source_valid[3] <= source_valid[2];
-    source_sample   <= source_group[source_channel[2][4:3]];
+      source_group[g] <= raw_rdata[12 * (8 * g + int'(source_channel[READ_CYCLES][2:0])) +: 12];
+    source_sample <= source_group[source_channel[READ_CYCLES+1][4:3]];
 
     if (drain_flush)
       source_valid <= '0;
@@ -358,7 +364,7 @@ module dma #(
     .clk      (clk),
     .rst      (rst),
     .flush    (drain_flush),
-    .push     (source_valid[3]),
+    .push     (source_valid[STAGES-1]),
     .push_data({{4{source_sample[11]}}, source_sample}),
     .pop      (drain_pop),
     .head     (drain_head),
@@ -405,7 +411,7 @@ module dma #(
           begin
             if (source_next)
               source_count <= source_count + 17'd1;
-            drain_ready <= drain_ready + (source_valid[3] ? 5'd1 : 5'd0) - (drain_accepted ? 5'd8 : 5'd0);
+            drain_ready <= drain_ready + (source_valid[STAGES-1] ? 5'd1 : 5'd0) - (drain_accepted ? 5'd8 : 5'd0);
             if (drain_accepted)
               drain_issued <= drain_issued + 14'd1;
             if (drain_pop && wdata_tag[3:2] == drain_generation) begin

@@ -1,6 +1,6 @@
 // Raw bank of one channel: input samples 0 to 2047 of each shot in two DP16KD of 2048 x 9. A shot flagged raw
 // freezes the bank once its last sample is written, and later shots leave it alone until thaw. The DMA reads
-// the frozen bank through port B in sd.
+// the frozen bank through port B in sd, whose output register gives a word two cycles after its address.
 module raw_bank (
   input  logic        clk,
   input  logic        rst,
@@ -83,7 +83,7 @@ module raw_bank (
   for (genvar half = 0; half < 2; half++) begin : g_half
     DP16KD #(
       .DATA_WIDTH_A(9), .DATA_WIDTH_B(9),
-      .REGMODE_A("NOREG"), .REGMODE_B("NOREG"),
+      .REGMODE_A("NOREG"), .REGMODE_B("OUTREG"),
       .RESETMODE("SYNC"), .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
       .WRITEMODE_A("NORMAL"), .WRITEMODE_B("NORMAL"), .GSR("DISABLED")
     ) memory (

@@ -63,7 +63,8 @@ module tb_raw_bank;
     raw_shot   = 1'b0;
   endtask
 
-  // Drain through port B: an address set between two sd edges gives its data after the second
+  // Drain through port B: an address set between two sd edges gives its data from the output register
+  // after the edge that follows them
   task automatic drain(input int shot);
     int misses;
     misses = 0;
@@ -71,7 +72,7 @@ module tb_raw_bank;
     #(1000.0);
     for (int a = 0; a < SAMPLES; a++) begin
       raw_raddr = 11'(a);
-      @(posedge sd_clk);
+      repeat (2) @(posedge sd_clk);
       #(1000.0);
       if (raw_rdata != shot_sample(shot, a)) begin
         misses = misses + 1;

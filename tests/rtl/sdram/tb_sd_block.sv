@@ -442,13 +442,17 @@ module tb_sd_block;
   // A read issued at the edge that meets a dp reset was chosen before the DMA could see the reset
   longint dp_reset_time = -1000000000;
 
+  // The image's read path: the chips' address copy, the block RAM read and its output register
+  logic [10:0]      raw_raddr_copy;
+  logic [32*12-1:0] raw_latch;
+
   always @(posedge clk) begin
     if (dut.mover.source_next && !bank_frozen && longint'($realtime) - dp_reset_time > 12000)
       fail("the DMA reads the raw bank while dp owns it");
-    if (dut.mover.source_valid[0]) begin
-      for (int c = 0; c < channels; c++)
-        raw_rdata[12 * c +: 12] <= raw_sample(bank_frozen ? bank_shot : bank_shot + 1000, c, int'(raw_raddr));
-    end
+    raw_raddr_copy <= raw_raddr;
+    for (int c = 0; c < channels; c++)
+      raw_latch[12 * c +: 12] <= raw_sample(bank_frozen ? bank_shot : bank_shot + 1000, c, int'(raw_raddr_copy));
+    raw_rdata <= raw_latch;
   end
 
   // ---------------------------------------------------------------------------------------------------
