@@ -155,8 +155,16 @@ module bf_top (
     .rec_we(rec_we), .rec_addr(rec_addr), .rec_wdata(rec_wdata), .lost_address(chip_lost_address)
   );
 
-  // The DMA's read address reaches each chip's raw banks through a register of the chip's own
+  // The DMA's read address and the thaw reach each chip's raw banks through registers of the chip's own.
+  // The banks then thaw a cycle later, which the drain handshake waits for.
   logic [3:0][10:0] raw_raddr_chip;
+  logic [3:0]       raw_thaw_chip;
+
+  for (genvar chip = 0; chip < 4; chip++) begin : g_thaw
+    (* keep *)
+    always_ff @(posedge clk_dp)
+      raw_thaw_chip[chip] <= raw_thaw && !dp_rst;
+  end
 
   for (genvar chip = 0; chip < 4; chip++) begin : g_raw_address
     (* keep *)
@@ -170,7 +178,7 @@ module bf_top (
     raw_bank raw (
       .clk(clk_dp), .rst(dp_rst), .phase(dp_phase),
       .x(handover_sample[12*c +: 12]), .shot_start(channel_shot_start[c/8]), .raw_shot(channel_raw_shot[c/8]),
-      .thaw(raw_thaw),
+      .thaw(raw_thaw_chip[c/8]),
       .frozen(raw_frozen[c]), .raw_pending(raw_pending[c]),
       .sd_clk(clk_sd), .raw_raddr(raw_raddr_chip[c/8]), .raw_rdata(raw_rdata[c])
     );
@@ -187,6 +195,8 @@ module bf_top (
   logic [1:0][9:0]    beam_lead;
   logic [1:0]         focus_valid, focus_late;
   logic [1:0][10:0]   focus_sample;
+  logic [1:0][3:0]    focus_group_valid;
+  logic [1:0][3:0][10:0] focus_group_sample;
   logic [1:0][319:0]  focus_index;
   logic [1:0][127:0]  focus_phase;
   logic [1:0][511:0]  focus_weight;
@@ -198,7 +208,8 @@ module bf_top (
       .sd_clk(clk_sd), .sd_rst(sd_rst), .lb_we(lb_we[b]), .lb_addr(lb_addr[b]), .lb_wdata(lb_wdata[b]),
       .read_half(beam_read_half[b]), .load(beam_load[b]), .loaded(beam_loaded[b]), .start(beam_start[b]),
       .present_mask(beam_present[b]), .lead(beam_lead[b]),
-      .out_valid(focus_valid[b]), .out_sample(focus_sample[b]), .out_index(focus_index[b]),
+      .out_valid(focus_valid[b]), .out_sample(focus_sample[b]),
+      .group_valid(focus_group_valid[b]), .group_sample(focus_group_sample[b]), .out_index(focus_index[b]),
       .out_phase(focus_phase[b]), .out_weight(focus_weight[b]), .out_active(focus_active[b]), .out_late(focus_late[b]),
       .clamped(beam_clamped[b])
     );
@@ -216,8 +227,12 @@ module bf_top (
     logic [1:0][3:0]  delay_phase;
     logic [1:0][15:0] weight;
     logic [1:0]       active;
+    logic [1:0]       valid;
+    logic [1:0][10:0] sample;
 
     for (genvar b = 0; b < 2; b++) begin : g_beam
+      assign valid[b]       = focus_group_valid[b][c/8];
+      assign sample[b]      = focus_group_sample[b][c/8];
       assign index[b]       = focus_index[b][10*c +: 10];
       assign delay_phase[b] = focus_phase[b][4*c +: 4];
       assign weight[b]      = focus_weight[b][16*c +: 16];
@@ -228,7 +243,7 @@ module bf_top (
     interp_slice slice (
       .clk(clk_dp), .rst(dp_rst), .phase(dp_phase),
       .rec_we(rec_we[c]), .rec_addr(rec_addr[c]), .rec_wdata(rec_wdata[c]), .shot_parity(shot_parity),
-      .beam_valid(focus_valid), .beam_sample(focus_sample), .beam_index(index), .beam_phase(delay_phase),
+      .beam_valid(valid), .beam_sample(sample), .beam_index(index), .beam_phase(delay_phase),
       .beam_weight(weight), .beam_active(active), .line_clear(beam_start),
       .apod_valid(apod_valid[c]), .apod(apod[c]), .early(slice_early[c])
     );
@@ -622,6 +637,6 @@ module bf_top (
   logic unused_status;
   assign unused_status = ^{dp_phase_error, be_phase_error, lock_a, lock_b, lock_c, capture_ready, window_ok,
                            chip_ok, check_bin, lost_address, raw_pending, apod_valid, line_rd_count,
-                           alarm_rd_count, setup_settled_bin, event_count};
+                           alarm_rd_count, setup_settled_bin, event_count, focus_sample};
   /* verilator lint_on UNUSEDSIGNAL */
 endmodule

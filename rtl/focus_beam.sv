@@ -39,6 +39,8 @@ module focus_beam (
   // per sample
   output logic         out_valid,
   output logic [10:0]  out_sample,
+  output logic [3:0]   group_valid,
+  output logic [3:0][10:0] group_sample,
   output logic [319:0] out_index,
   output logic [127:0] out_phase,
   output logic [511:0] out_weight,
@@ -416,6 +418,14 @@ module focus_beam (
         lead_limit_copy <= {1'b0, lead} + ALLOW;
         far_lead_copy   <= lead > 10'd768;
       end
+
+      // out_valid and out_sample again, for the group's slices
+      if (rst)
+        group_valid[g] <= 1'b0;
+      else if (phase[2])
+        group_valid[g] <= output_en_copy;
+      if (output_en_copy)
+        group_sample[g] <= group_capture_index;
 
       select_copy   <= fill_select[8 * g +: 8] & {8{!load}};
       start_copy    <= fill_start;

@@ -16,6 +16,8 @@ module focus_beam (
   input  logic [9:0]   lead,
   output logic         out_valid,
   output logic [10:0]  out_sample,
+  output logic [3:0]   group_valid,
+  output logic [3:0][10:0] group_sample,
   output logic [319:0] out_index,
   output logic [127:0] out_phase,
   output logic [511:0] out_weight,

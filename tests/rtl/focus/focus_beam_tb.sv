@@ -43,6 +43,8 @@ module focus_beam_tb;
   logic [9:0]   lead = '0;
   logic         out_valid;
   logic [10:0]  out_sample;
+  logic [3:0]   group_valid;
+  logic [3:0][10:0] group_sample;
   logic [319:0] out_index;
   logic [127:0] out_phase;
   logic [511:0] out_weight;
@@ -51,6 +53,22 @@ module focus_beam_tb;
   logic         clamped;
 
   focus_beam dut (.*);
+
+  // Each group's copy of the beam outputs must equal them
+  int group_misses;
+
+  initial group_misses = 0;
+
+  /* verilator lint_off BLKSEQ */
+  always @(negedge clk)
+    for (int g = 0; g < 4; g++)
+      if (group_valid[g] !== out_valid || (out_valid && group_sample[g] !== out_sample)) begin
+        if (group_misses < 10)
+          $display("MISMATCH group %0d copy: valid %b sample %0d, beam valid %b sample %0d", g, group_valid[g],
+                   group_sample[g], out_valid, out_sample);
+        group_misses++;
+      end
+  /* verilator lint_on BLKSEQ */
 
   // law images and expected outputs
   string       vectors;
@@ -226,7 +244,8 @@ module focus_beam_tb;
 
     $display("focus_beam_tb: %0d cases of %0d laws, %0d samples, %0d mismatches, loaded at most %0d cycles after load",
              case_count, law_count, case_count * SAMPLES, errors, load_longest);
-    if (errors != 0)
+    $display("focus_beam_tb: %0d cycles with a group copy unequal to the beam outputs", group_misses);
+    if (errors != 0 || group_misses != 0)
       $fatal(1, "focus_beam_tb: FAILED");
     $display("focus_beam_tb: PASSED");
     $finish;
