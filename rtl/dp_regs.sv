@@ -125,16 +125,27 @@ module dp_regs (
                      || at_spi_data || at_chip_counter;
 
   // refusals (status 3)
+  // The sequencer's and chip setup's states are taken a cycle before they are judged, because they come
+  // from across the die. A request is then judged as if it had come a cycle earlier, which the crossing's
+  // own delay already leaves open.
   logic run_command;
+  logic running_seen, law_torn_seen, shot_pending_seen, spi_read_busy_seen;
+
+  always_ff @(posedge clk) begin
+    running_seen       <= running;
+    law_torn_seen      <= law_torn;
+    shot_pending_seen  <= shot_pending;
+    spi_read_busy_seen <= spi_read_busy;
+  end
 
   assign run_command = d_wdata[0] && !run;
 
   always_comb begin
     refused = 1'b0;
     if (at_control)
-      refused = d_wdata[2:1] == 2'd3 || (run_command && (running || law_torn));
+      refused = d_wdata[2:1] == 2'd3 || (run_command && (running_seen || law_torn_seen));
     if (at_command)
-      refused = !run || trigger_source != SOURCE_HOST || shot_pending;
+      refused = !run || trigger_source != SOURCE_HOST || shot_pending_seen;
     if (at_minimum)
       refused = d_wdata[23:0] < MINIMUM_PERIOD_FLOOR;
     if (at_encoder_trigger)
@@ -142,14 +153,26 @@ module dp_regs (
     if (at_length)
       refused = d_wdata[4:0] == 5'd0 || d_wdata[4:0] > 5'd16;
     if (at_image || at_table)
-      refused = running;
+      refused = running_seen;
     if (at_spi_read)
-      refused = spi_read_busy || !chip_enable[d_wdata[5:4]];
+      refused = spi_read_busy_seen || !chip_enable[d_wdata[5:4]];
   end
 
   // writes
-  logic write;
-  logic write_ok;
+  // The decision, the register decoded and the data are registered and the settings written a cycle after
+  // the request, because the refusal terms come from the sequencer and chip setup and would otherwise reach
+  // every setting's enable in the same cycle. The copies keep the write whole if a usb reset clears the
+  // crossing's hold in between.
+  typedef struct packed {
+    logic control, command, period, minimum, encoder_trigger, start, length, encoder, encoder_number;
+    logic raw_control, enable, spi_read;
+  } written_t;
+
+  logic        write;
+  logic        write_ok;
+  logic        write_taken;
+  written_t    written;
+  logic [23:0] write_data;
 
   assign write    = d_req && d_we;
   assign write_ok = write && known && !read_only && !refused;
@@ -162,8 +185,12 @@ module dp_regs (
   assign image_wdata = d_wdata[15:0];
 
   always_ff @(posedge clk) begin
-    table_we <= write_ok && at_table && !rst;
-    image_we <= write_ok && at_image && !rst;
+    write_taken <= write_ok && !rst;
+    written     <= '{at_control, at_command, at_period, at_minimum, at_encoder_trigger, at_start, at_length,
+                     at_encoder, d_addr[2], at_raw_control, at_enable, at_spi_read};
+    write_data  <= d_wdata[23:0];
+    table_we    <= write_ok && at_table && !rst;
+    image_we    <= write_ok && at_image && !rst;
   end
 
   always_ff @(posedge clk) begin
@@ -183,34 +210,34 @@ module dp_regs (
       raw_enable     <= 1'b0;
       chip_enable    <= 4'hF;
       spi_read_addr  <= '0;
-    end else if (write_ok) begin
-      if (at_control) begin
-        run            <= d_wdata[0];
-        trigger_source <= d_wdata[2:1];
+    end else if (write_taken) begin
+      if (written.control) begin
+        run            <= write_data[0];
+        trigger_source <= write_data[2:1];
       end
-      if (at_command)
+      if (written.command)
         shot_command <= 1'b1;
-      if (at_period)
-        period <= d_wdata[23:0];
-      if (at_minimum)
-        minimum_period <= d_wdata[23:0];
-      if (at_encoder_trigger) begin
-        encoder_step   <= d_wdata[15:0];
-        encoder_select <= d_wdata[16];
+      if (written.period)
+        period <= write_data[23:0];
+      if (written.minimum)
+        minimum_period <= write_data[23:0];
+      if (written.encoder_trigger) begin
+        encoder_step   <= write_data[15:0];
+        encoder_select <= write_data[16];
       end
-      if (at_start)
-        start_entry <= d_wdata[9:0];
-      if (at_length)
-        chip_length <= d_wdata[4:0];
-      if (at_encoder)
-        encoder_preset[d_addr[2]] <= 1'b1;
-      if (at_raw_control)
-        raw_enable <= d_wdata[0];
-      if (at_enable)
-        chip_enable <= d_wdata[3:0];
-      if (at_spi_read) begin
+      if (written.start)
+        start_entry <= write_data[9:0];
+      if (written.length)
+        chip_length <= write_data[4:0];
+      if (written.encoder)
+        encoder_preset[written.encoder_number] <= 1'b1;
+      if (written.raw_control)
+        raw_enable <= write_data[0];
+      if (written.enable)
+        chip_enable <= write_data[3:0];
+      if (written.spi_read) begin
         spi_read      <= 1'b1;
-        spi_read_addr <= d_wdata[5:0];
+        spi_read_addr <= write_data[5:0];
       end
     end
   end
