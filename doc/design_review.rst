@@ -109,9 +109,10 @@ it does neither. A covering test reads open until it exists, and names the inten
        counted in the alarm latency.
      - open: ``flow/floorplan.py`` anchors each slice's four multipliers on its own DSP block and the channel's
        record memory and raw bank on the four block RAMs below it, since the placer had left record halves up to
-       60 columns from their multipliers. The image places with it, but no route has completed and the placer
-       estimates dp at 53.6 to 59.8 MHz (run records of the fourth and fifth full-size runs); the hops are in the
-       measured alarm latency of 1,133 to 1,734 ns
+       60 columns from their multipliers. The image places and routes with it (``make full``, sixth full-size run
+       record), and the hops are in the measured alarm latency of 1,133 to 1,734 ns. dp does not meet 120 MHz:
+       the worst routed paths are the decoder's shared record address and shot start, which reach the slices
+       across the die, not the record-to-multiplier paths
    * - 12
      - A bit-clock dropout shorter than the monitor's 16-cycle window goes unnoticed and up to four frozen
        samples enter the beams as valid.
