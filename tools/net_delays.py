@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Longest routed nets per clock from a nextpnr report written with --detailed-timing-report."""
+"""Latest arrivals per clock, grouped by the net that feeds each endpoint, from a nextpnr report written with
+--detailed-timing-report."""
 import argparse
 import collections
 import json
@@ -18,6 +19,9 @@ def read_nets(path):
         report = json.load(f)
     if "detailed_net_timings" not in report:
         sys.exit(f"net_delays: {path} has no detailed_net_timings section (route with --detailed-timing-report)")
+    # nextpnr lists each timing endpoint under the net that feeds it, with its arrival time from the launching
+    # clock edge, so a net's worst figure is the latest path through it to a register, not its own delay
+    periods = {name: 1000.0 / entry["constraint"] for name, entry in report.get("fmax", {}).items()}
     nets = []
     for net in report["detailed_net_timings"]:
         endpoints = net.get("endpoints", [])
@@ -28,7 +32,7 @@ def read_nets(path):
                      "delay": worst["delay"][-1], "fanout": len(endpoints), "to": worst["cell"]})
     if not nets:
         sys.exit(f"net_delays: {path} lists no routed net")
-    return nets
+    return nets, periods
 
 
 def main():
@@ -36,10 +40,10 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--clock", action="append", default=[], help="part of a clock name; all clocks if none")
     parser.add_argument("--top", type=int, default=12, help="groups listed per clock")
-    parser.add_argument("--above", type=float, default=3.0, help="ns; nets counted in a group above this")
+    parser.add_argument("--above", type=float, help="ns; endpoints counted above this, default the clock's period")
     args = parser.parse_args()
 
-    nets = read_nets(args.report)
+    nets, periods = read_nets(args.report)
     clocks = sorted({n["clock"] for n in nets})
     chosen = [c for c in clocks if not args.clock or any(part in c for part in args.clock)]
     if not chosen:
@@ -50,13 +54,23 @@ def main():
         for net in nets:
             if net["clock"] == clock:
                 groups[pattern(net["net"])].append(net)
+        limit = args.above if args.above is not None else periods.get(clock)
         ranked = sorted(groups.items(), key=lambda item: -max(n["delay"] for n in item[1]))
-        print(f"{clock}: {sum(len(g) for g in groups.values())} nets, longest groups")
-        print(f"  {'worst ns':>8}  {'nets':>5}  {'over':>5}  {'fanout':>6}  net group (worst sink)")
+        count = sum(len(g) for g in groups.values())
+        if limit is None:
+            # a clock that the report does not time (a derived clock without paths of its own, or the
+            # unclocked I/O paths) gets its list without a late count
+            print(f"{clock}: {count} nets feed endpoints, no constraint in the report")
+        else:
+            late = sum(1 for members in groups.values() for n in members if n["delay"] > limit)
+            late_groups = sum(1 for members in groups.values() if any(n["delay"] > limit for n in members))
+            print(f"{clock}: {count} nets feed endpoints, {late} of them later than {limit:.2f} ns in "
+                  f"{late_groups} groups")
+        print(f"  {'worst ns':>8}  {'nets':>5}  {'late':>5}  {'fanout':>6}  net group (latest endpoint)")
         for name, members in ranked[:args.top]:
             worst = max(members, key=lambda n: n["delay"])
-            over = sum(1 for n in members if n["delay"] > args.above)
-            print(f"  {worst['delay']:8.2f}  {len(members):5d}  {over:5d}  {worst['fanout']:6d}  {name} ({worst['to']})")
+            over = "-" if limit is None else str(sum(1 for n in members if n["delay"] > limit))
+            print(f"  {worst['delay']:8.2f}  {len(members):5d}  {over:>5}  {worst['fanout']:6d}  {name} ({worst['to']})")
         print()
     return 0
 
