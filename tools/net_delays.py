@@ -20,7 +20,9 @@ def read_nets(path):
     if "detailed_net_timings" not in report:
         sys.exit(f"net_delays: {path} has no detailed_net_timings section (route with --detailed-timing-report)")
     # nextpnr lists each timing endpoint under the net that feeds it, with its arrival time from the launching
-    # clock edge, so a net's worst figure is the latest path through it to a register, not its own delay
+    # clock edge, so a net's worst figure is the latest path through it to a register, not its own delay.
+    # The capturing clock's delay is not taken off and endpoints of other clocks are listed too, so a late
+    # count against the period is a guide to where the paths are, not the slack.
     periods = {name: 1000.0 / entry["constraint"] for name, entry in report.get("fmax", {}).items()}
     nets = []
     for net in report["detailed_net_timings"]:
