@@ -1,5 +1,5 @@
 // Register block of one beam's back-end. Settings are held as pending values that the back-end
-// samples at each shot start, every request is answered in the next cycle, and an error answer
+// samples at each shot start, every request is answered two cycles after it, and an error answer
 // carries the bridge status in read data bits 2:0 (2 no such register or read-only, 3 refused).
 // The 16 gain points sit in distributed RAM with a second read port for the slope divider, and a
 // written flag per point makes them read as 0 after a reset.
@@ -34,6 +34,21 @@ module be_regs (
   localparam logic [2:0] STATUS_BAD_ADDRESS = 3'd2;
   localparam logic [2:0] STATUS_REFUSED     = 3'd3;
 
+  // Requests are taken into registers first, because the register crossing sits at the host link's end of
+  // the die; every request is then answered two cycles after it was made.
+  logic        req;
+  logic        we;
+  logic [11:0] addr;
+  logic [31:0] wdata;
+
+  always_ff @(posedge clk) begin
+    req   <= reg_req && !rst;
+    we    <= reg_we;
+    addr  <= reg_addr;
+    wdata <= reg_wdata;
+  end
+
+
   // Read-only counters at 0x020 to 0x025 (0x024 is the alarm level). They share one distributed
   // RAM and one adder. Each event goes into a two-bit pending count, and every cycle the adder folds
   // one pending count into the RAM, that of the counter being read if there is a read. A read
@@ -52,7 +67,7 @@ module be_regs (
 
   assign event_now = {count_report_drop, 1'b0, count_alarm, count_drop, count_line};
 
-  assign serve_read = reg_req && !reg_we && reg_addr[11:3] == 9'h004 && reg_addr[2:0] < 3'(COUNTERS);
+  assign serve_read = req && !we && addr[11:3] == 9'h004 && addr[2:0] < 3'(COUNTERS);
 
   always_comb begin
     serve = '0;
@@ -60,7 +75,7 @@ module be_regs (
       if (pending[k] != 2'd0)
         serve = 3'(k);
     if (serve_read)
-      serve = reg_addr[2:0];
+      serve = addr[2:0];
   end
 
   assign stored      = cleared[serve] ? 32'd0 : counts[serve];
@@ -89,30 +104,30 @@ module be_regs (
   logic [15:0] point_written;
   logic [27:0] point_read;
 
-  assign point_read = point_written[reg_addr[3:0]] ? points[reg_addr[3:0]] : '0;
+  assign point_read = point_written[addr[3:0]] ? points[addr[3:0]] : '0;
   assign point_word = point_written[point_index] ? points[point_index] : '0;
 
   always_ff @(posedge clk)
     if (gain_written)
-      points[reg_addr[3:0]] <= reg_wdata[27:0];
+      points[addr[3:0]] <= wdata[27:0];
 
   always_ff @(posedge clk)
     if (rst)
       point_written <= '0;
     else if (gain_written)
-      point_written[reg_addr[3:0]] <= 1'b1;
+      point_written[addr[3:0]] <= 1'b1;
 
   // Address decode
   logic is_gain, is_window, is_threshold, is_hold, is_compression, is_status;
   logic gate;
 
-  assign gate           = reg_addr[1];
-  assign is_gain        = reg_addr[11:4] == 8'h00;
-  assign is_window      = reg_addr == 12'h010 || reg_addr == 12'h012;
-  assign is_threshold   = reg_addr == 12'h011 || reg_addr == 12'h013;
-  assign is_hold        = reg_addr == 12'h014;
-  assign is_compression = reg_addr == 12'h015;
-  assign is_status      = reg_addr >= 12'h020 && reg_addr <= 12'h025;
+  assign gate           = addr[1];
+  assign is_gain        = addr[11:4] == 8'h00;
+  assign is_window      = addr == 12'h010 || addr == 12'h012;
+  assign is_threshold   = addr == 12'h011 || addr == 12'h013;
+  assign is_hold        = addr == 12'h014;
+  assign is_compression = addr == 12'h015;
+  assign is_status      = addr >= 12'h020 && addr <= 12'h025;
 
   // Read data, chosen by address bits 5:4 and then 2:0
   logic [7:0][31:0] setting_value;
@@ -126,21 +141,21 @@ module be_regs (
     setting_value[3] = {16'd0, gate_threshold[1]};
     setting_value[4] = {16'd0, alarm_hold};
     setting_value[5] = {29'd0, compression_log2};
-    case (reg_addr[5:4])
+    case (addr[5:4])
       2'd0:    read_value = {4'd0, point_read};
-      2'd1:    read_value = setting_value[reg_addr[2:0]];
-      2'd2:    read_value = reg_addr[2:0] == 3'd4 ? {30'd0, alarm_level} : count_value;
+      2'd1:    read_value = setting_value[addr[2:0]];
+      2'd2:    read_value = addr[2:0] == 3'd4 ? {30'd0, alarm_level} : count_value;
       default: read_value = '0;
     endcase
   end
 
   logic writable, refused;
   assign writable = is_gain || is_window || is_threshold || is_hold || is_compression;
-  assign refused  = is_compression && reg_wdata[2:0] > 3'd4;
+  assign refused  = is_compression && wdata[2:0] > 3'd4;
 
   // The slope run must stop being ready in the cycle the points change, so this strobe is not
   // registered
-  assign gain_written = reg_req && reg_we && is_gain && !rst;
+  assign gain_written = req && we && is_gain && !rst;
 
 
   // Requests
@@ -154,36 +169,36 @@ module be_regs (
       gate_threshold   <= {16'hFFFF, 16'hFFFF};
       alarm_hold       <= '0;
       compression_log2 <= '0;
-    end else if (reg_req) begin
+    end else if (req) begin
       reg_ack   <= 1'b1;
       reg_err   <= 1'b0;
       reg_rdata <= read_value;
-      if (!reg_we && !writable && !is_status) begin
+      if (!we && !writable && !is_status) begin
         reg_err   <= 1'b1;
         reg_rdata <= {29'd0, STATUS_BAD_ADDRESS};
-      end else if (reg_we && !writable) begin
+      end else if (we && !writable) begin
         reg_err   <= 1'b1;
         reg_rdata <= {29'd0, STATUS_BAD_ADDRESS};
-      end else if (reg_we && refused) begin
+      end else if (we && refused) begin
         reg_err   <= 1'b1;
         reg_rdata <= {29'd0, STATUS_REFUSED};
-      end else if (reg_we) begin
+      end else if (we) begin
         reg_rdata <= '0;
         if (is_window) begin
-          gate_start[gate] <= reg_wdata[11:0];
-          gate_width[gate] <= reg_wdata[27:16];
+          gate_start[gate] <= wdata[11:0];
+          gate_width[gate] <= wdata[27:16];
         end
         if (is_threshold)
-          gate_threshold[gate] <= reg_wdata[15:0];
+          gate_threshold[gate] <= wdata[15:0];
         if (is_hold)
-          alarm_hold <= reg_wdata[15:0];
+          alarm_hold <= wdata[15:0];
         if (is_compression)
-          compression_log2 <= reg_wdata[2:0];
+          compression_log2 <= wdata[2:0];
       end
     end
   end
 
   logic unused;
-  assign unused = ^reg_wdata[31:28];
+  assign unused = ^wdata[31:28];
 
 endmodule
