@@ -24,7 +24,8 @@ module line_fifo #(
   input  logic                    rd_en,
   output logic [15:0]             rd_data,
   output logic                    rd_empty,
-  output logic [DEPTH_LOG2:0]     rd_count
+  output logic [DEPTH_LOG2:0]     rd_count,
+  output logic                    rd_reset
 );
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
@@ -125,6 +126,7 @@ module line_fifo #(
 
   assign rd_empty = rrst_all || visible == read_pointer;
   assign rd_count = rrst_all ? '0 : visible - read_pointer;
+  assign rd_reset = rrst_all;
 
   always_ff @(posedge rclk) begin
     if (rrst_all) begin
