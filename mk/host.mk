@@ -58,3 +58,54 @@ host-ooc: $(HOST_OOC)/host_link.json
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --lpf-allow-unconstrained --threads 1 --seed 1 \
 	  --json $< --lpf $(HOST_OOC)/ooc.lpf --report $(HOST_OOC)/report.json --log $(HOST_OOC)/pnr.log
 	@grep -E "Max frequency for clock|ERROR" $(HOST_OOC)/pnr.log
+
+# Queue link: tb_queue_link behind a line_fifo, on the module in two sizes and on the testbench's own stand-ins
+QUEUE_LINK_DIR  := $(HOST_DIR)/queue_link
+QUEUE_LINK_TB   := $(HOST_LIB) rtl/line_fifo.sv tests/rtl/host/tb_queue_link.sv
+QUEUE_LINK_WIDE := -GFIFO_LOG2=10 -GHOPS=4 -GDEPTH_LOG2=5
+QUEUE_LINK_SEED ?= 1
+
+.PHONY: queue-link-test queue-link-selftest
+
+$(QUEUE_LINK_DIR)/module/Vtb: rtl/queue_link.sv $(QUEUE_LINK_TB)
+	@mkdir -p $(@D)
+	$(HOST_SIM) --top-module tb_queue_link -Mdir $(@D) -o Vtb $^
+
+$(QUEUE_LINK_DIR)/module_wide/Vtb: rtl/queue_link.sv $(QUEUE_LINK_TB)
+	@mkdir -p $(@D)
+	$(HOST_SIM) --top-module tb_queue_link $(QUEUE_LINK_WIDE) -Mdir $(@D) -o Vtb $^
+
+queue-link-test:
+	@test -f rtl/queue_link.sv || { echo "queue-link-test: rtl/queue_link.sv is missing"; exit 1; }
+	$(MAKE) --no-print-directory -j2 $(QUEUE_LINK_DIR)/module/Vtb $(QUEUE_LINK_DIR)/module_wide/Vtb
+	set -o pipefail; $(QUEUE_LINK_DIR)/module/Vtb +seed=$(QUEUE_LINK_SEED) | tee $(QUEUE_LINK_DIR)/module.log
+	set -o pipefail; $(QUEUE_LINK_DIR)/module_wide/Vtb +seed=$(QUEUE_LINK_SEED) | tee $(QUEUE_LINK_DIR)/module_wide.log
+
+TEST_TARGETS += queue-link-test
+
+# stand_<name> builds queue_link_<name>, in the second size when the name ends in _wide. The good
+# stand-ins must pass, and each broken one must fail with the miss of its fault.
+QUEUE_LINK_GOOD       := pass hops hops_wide
+QUEUE_LINK_BROKEN     := drop gap stale
+QUEUE_LINK_SIGN_drop  := order: word [0-9a-f]+ popped, 1 word before it lost
+QUEUE_LINK_SIGN_gap   := packet: rd_empty high inside a packet
+QUEUE_LINK_SIGN_stale := reset: word [0-9a-f]+ came out after the reset
+
+$(QUEUE_LINK_DIR)/stand_%/Vtb: tests/rtl/host/queue_link_stand_ins.sv $(QUEUE_LINK_TB)
+	@mkdir -p $(@D)
+	$(HOST_SIM) --top-module tb_queue_link +define+QUEUE_LINK=queue_link_$(patsubst %_wide,%,$*) \
+	  $(if $(filter %_wide,$*),$(QUEUE_LINK_WIDE)) -Mdir $(@D) -o Vtb $^
+
+queue-link-selftest:
+	$(MAKE) --no-print-directory -j3 $(foreach s,$(QUEUE_LINK_GOOD) $(QUEUE_LINK_BROKEN),$(QUEUE_LINK_DIR)/stand_$(s)/Vtb)
+	@$(foreach s,$(QUEUE_LINK_GOOD),\
+	  $(QUEUE_LINK_DIR)/stand_$(s)/Vtb +seed=$(QUEUE_LINK_SEED) > $(QUEUE_LINK_DIR)/stand_$(s).log 2>&1 || { \
+	    grep -m 5 "^MISS" $(QUEUE_LINK_DIR)/stand_$(s).log; \
+	    echo "queue-link-selftest: the $(s) stand-in fails"; exit 1; }; \
+	  grep "misses$$" $(QUEUE_LINK_DIR)/stand_$(s).log;)
+	@$(foreach s,$(QUEUE_LINK_BROKEN),\
+	  if $(QUEUE_LINK_DIR)/stand_$(s)/Vtb +seed=$(QUEUE_LINK_SEED) > $(QUEUE_LINK_DIR)/stand_$(s).log 2>&1; then \
+	    echo "queue-link-selftest: the $(s) stand-in passed with its fault"; exit 1; fi; \
+	  grep -m 1 -E "$(QUEUE_LINK_SIGN_$(s))" $(QUEUE_LINK_DIR)/stand_$(s).log || { \
+	    echo "queue-link-selftest: the $(s) stand-in failed without the miss of its fault"; exit 1; };)
+	@echo "queue-link-selftest: the good stand-ins pass and every broken one fails with its miss, as it must"
