@@ -395,18 +395,37 @@ module bf_top (
       .alarm_commit(alarm_commit), .alarm_length(alarm_length), .alarm_free(alarm_free)
     );
 
+    // The queues sit with the back-ends on the bottom RAM row and the transmitter under the top pins, so each
+    // queue's read port reaches the host link through a queue link of plain register hops
+    logic        line_src_en, line_src_empty, line_src_reset, alarm_src_en, alarm_src_empty, alarm_src_reset;
+    logic [15:0] line_src_data, alarm_src_data;
+
     line_fifo #(.DEPTH_LOG2(14)) line_queue (
       .wclk(clk_be), .wrst(be_rst), .wr_en(line_we), .wr_offset(line_waddr), .wr_data(line_wdata),
       .wr_commit(line_commit), .wr_length(line_length), .wr_free(line_free),
-      .rclk(clk_usb), .rrst(usb_rst), .rd_en(line_rd_en[b]), .rd_data(line_rd_data[b]),
-      .rd_empty(line_rd_empty[b]), .rd_count(line_rd_count[b])
+      .rclk(clk_usb), .rrst(usb_rst), .rd_en(line_src_en), .rd_data(line_src_data),
+      .rd_empty(line_src_empty), .rd_count(line_rd_count[b]), .rd_reset(line_src_reset)
+    );
+
+    queue_link #(.COUNT_WIDTH(15)) line_link (
+      .clk(clk_usb), .rst(usb_rst),
+      .src_rd_en(line_src_en), .src_rd_data(line_src_data), .src_rd_empty(line_src_empty),
+      .src_rd_count(line_rd_count[b]), .src_reset(line_src_reset),
+      .rd_en(line_rd_en[b]), .rd_data(line_rd_data[b]), .rd_empty(line_rd_empty[b])
     );
 
     line_fifo #(.DEPTH_LOG2(8), .CAPACITY(176), .OFFSET_WIDTH(4), .FREE_WIDTH(8)) alarm_queue (
       .wclk(clk_be), .wrst(be_rst), .wr_en(alarm_we), .wr_offset(alarm_waddr), .wr_data(alarm_wdata),
       .wr_commit(alarm_commit), .wr_length(alarm_length), .wr_free(alarm_free),
-      .rclk(clk_usb), .rrst(usb_rst), .rd_en(alarm_rd_en[b]), .rd_data(alarm_rd_data[b]),
-      .rd_empty(alarm_rd_empty[b]), .rd_count(alarm_rd_count[b])
+      .rclk(clk_usb), .rrst(usb_rst), .rd_en(alarm_src_en), .rd_data(alarm_src_data),
+      .rd_empty(alarm_src_empty), .rd_count(alarm_rd_count[b]), .rd_reset(alarm_src_reset)
+    );
+
+    queue_link #(.COUNT_WIDTH(9)) alarm_link (
+      .clk(clk_usb), .rst(usb_rst),
+      .src_rd_en(alarm_src_en), .src_rd_data(alarm_src_data), .src_rd_empty(alarm_src_empty),
+      .src_rd_count(alarm_rd_count[b]), .src_reset(alarm_src_reset),
+      .rd_en(alarm_rd_en[b]), .rd_data(alarm_rd_data[b]), .rd_empty(alarm_rd_empty[b])
     );
   end
 
@@ -636,7 +655,7 @@ module bf_top (
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_status;
   assign unused_status = ^{dp_phase_error, be_phase_error, lock_a, lock_b, lock_c, capture_ready, window_ok,
-                           chip_ok, check_bin, lost_address, raw_pending, apod_valid, line_rd_count,
-                           alarm_rd_count, setup_settled_bin, event_count, focus_sample};
+                           chip_ok, check_bin, lost_address, raw_pending, apod_valid, setup_settled_bin, event_count,
+                           focus_sample};
   /* verilator lint_on UNUSEDSIGNAL */
 endmodule

@@ -164,14 +164,14 @@ module tb_backend;
     .wclk(be_clk), .wrst(be_rst), .wr_en(line_we), .wr_offset(line_waddr), .wr_data(line_wdata),
     .wr_commit(line_commit), .wr_length(line_length), .wr_free(line_free),
     .rclk(usb_clk), .rrst(usb_rst), .rd_en(line_rd_en), .rd_data(line_rd_data), .rd_empty(line_rd_empty),
-    .rd_count(line_rd_count)
+    .rd_count(line_rd_count), .rd_reset()
   );
 
   line_fifo #(.DEPTH_LOG2(8), .CAPACITY(176), .OFFSET_WIDTH(4), .FREE_WIDTH(8)) alarms (
     .wclk(be_clk), .wrst(be_rst), .wr_en(alarm_we), .wr_offset(alarm_waddr), .wr_data(alarm_wdata),
     .wr_commit(alarm_commit), .wr_length(alarm_length), .wr_free(alarm_free),
     .rclk(usb_clk), .rrst(usb_rst), .rd_en(alarm_rd_en), .rd_data(alarm_rd_data), .rd_empty(alarm_rd_empty),
-    .rd_count(alarm_rd_count)
+    .rd_count(alarm_rd_count), .rd_reset()
   );
 
   // Expected results

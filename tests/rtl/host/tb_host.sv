@@ -359,20 +359,20 @@ module tb_host;
       .wclk(be_clk), .wrst(be_rst), .wr_en(line_we[b]), .wr_offset(line_waddr[b]), .wr_data(line_wdata[b]),
       .wr_commit(line_commit[b]), .wr_length(line_length[b]), .wr_free(line_free[b]),
       .rclk(clk), .rrst(rst), .rd_en(line_rd_en[b]), .rd_data(line_rd_data[b]), .rd_empty(line_rd_empty[b]),
-      .rd_count()
+      .rd_count(), .rd_reset()
     );
     line_fifo #(.DEPTH_LOG2(8), .CAPACITY(176), .OFFSET_WIDTH(4), .FREE_WIDTH(8)) alarms (
       .wclk(be_clk), .wrst(be_rst), .wr_en(alarm_we[b]), .wr_offset(alarm_waddr[b]), .wr_data(alarm_wdata[b]),
       .wr_commit(alarm_commit[b]), .wr_length(alarm_length[b]), .wr_free(alarm_free[b]),
       .rclk(clk), .rrst(rst), .rd_en(alarm_rd_en[b]), .rd_data(alarm_rd_data[b]), .rd_empty(alarm_rd_empty[b]),
-      .rd_count()
+      .rd_count(), .rd_reset()
     );
   end
 
   line_fifo #(.DEPTH_LOG2(12), .OFFSET_WIDTH(12), .FREE_WIDTH(16)) raws (
     .wclk(sd_clk), .wrst(sd_rst), .wr_en(raw_we), .wr_offset(raw_waddr), .wr_data(raw_wdata),
     .wr_commit(raw_commit), .wr_length(raw_length), .wr_free(raw_free),
-    .rclk(clk), .rrst(rst), .rd_en(raw_rd_en), .rd_data(raw_rd_data), .rd_empty(raw_rd_empty), .rd_count()
+    .rclk(clk), .rrst(rst), .rd_en(raw_rd_en), .rd_data(raw_rd_data), .rd_empty(raw_rd_empty), .rd_count(), .rd_reset()
   );
 
   async_fifo #(.WIDTH(48), .DEPTH_LOG2(3)) events (
