@@ -8,8 +8,8 @@ FULL_PRIMS := $(sort $(wildcard sim/prims/*.v))
 # HeAP with a bounded number of attempts per cell: a cell that cannot be legalised stops the run with its name
 # instead of holding the legaliser for hours. The floorplan anchors each slice on its DSP block. Placement and
 # routing are separate stages, so that a placement can be routed again without placing it anew. router2, because
-# router1 still had 208,018 arcs to route after 27 minutes on the best of four seeds, and routing for congestion
-# alone (tools/route_settings.py says why). Three threads per seed, so that four seeds share the machine's cores,
+# router1 still had 208,018 arcs to route after 27 minutes on the best of four seeds, timing-driven with a wide
+# box and a slow schedule (tools/route_settings.py says why). Three threads per seed, so that four seeds share the machine's cores,
 # and router2's congestion maps kept for the run record.
 PLACE_ARGS := --85k --package CABGA381 --speed 8 --placer heap --placer-heap-cell-placement-timeout 3000 \
   --pre-place flow/floorplan.py --threads 3
@@ -48,11 +48,13 @@ $(FULL_DIR)/seed%/placed.json: $(FULL_DIR)/bf_top.json FORCE
 # climbed. Wider boxes give a net room to leave a crowded area and a slower schedule keeps the detours short; with
 # boxes 12 tiles wide, history weight 0.5 and the present weight raised by 0.5 a pass that placement routed after
 # 139 passes (sixth run record).
-# A route still running after ROUTE_TIMEOUT seconds is stopped and fails; the routes that finished took 1,390 to
-# 1,473 seconds of router2.
-ROUTE_TIMEOUT ?= 3600
-ROUTE_SETTINGS := --set router2/bbMargin/x=12 --set router2/bbMargin/y=12 --set router2/histCongWeight=0.5 \
-  --set router2/currCongWeightMult=0.5
+# Timing-driven routing with those settings routed the placements on which routing for congestion alone was
+# stopped (sixth and seventh run records). A route still running after ROUTE_TIMEOUT seconds is stopped and
+# fails; the timing-driven routes that finished took 1,870 to 1,885 seconds of router2 with the machine half
+# loaded.
+ROUTE_TIMEOUT ?= 5400
+ROUTE_SETTINGS := --timing-driven 1 --set router2/bbMargin/x=12 --set router2/bbMargin/y=12 \
+  --set router2/histCongWeight=0.5 --set router2/currCongWeightMult=0.5
 
 # A clock that misses its constraint ends nextpnr with status 1 after the route; tools/pnr_status.py passes that
 # case alone, checks that every clock is timed against its placement constraint, stops a route whose overuse has
@@ -203,7 +205,7 @@ pnr-status-test:
 
 TEST_TARGETS += pnr-status-test
 
-# The route settings tool turns timing-driven routing off and sets router2 in a placed netlist, writes the
+# The route settings tool sets router2 and the timing-driven switch in a placed netlist as the flow asks, writes the
 # placement's clock constraints as a script, and refuses a netlist that was not placed and a log with no clock
 .PHONY: route-settings-test
 route-settings-test:
@@ -219,6 +221,10 @@ route-settings-test:
 	! $(PYTHON) tools/route_settings.py tests/cases/route_settings_unplaced.json $(PNR_STATUS_DIR)/unplaced.json \
 	  2> $(PNR_STATUS_DIR)/unplaced.txt
 	grep -q "is not placed" $(PNR_STATUS_DIR)/unplaced.txt
+	$(PYTHON) tools/route_settings.py tests/cases/route_settings_placed.json $(PNR_STATUS_DIR)/flow.json $(ROUTE_SETTINGS)
+	$(PYTHON) -c "import json, sys; s = json.load(open('$(PNR_STATUS_DIR)/flow.json'))['modules']['top']['settings']; \
+	  sys.exit(0 if (s['timing_driven'], s['router2/bbMargin/x'], s['router2/currCongWeightMult']) \
+	  == ('0' * 31 + '1', '12', '0.5') else 1)"
 
 TEST_TARGETS += route-settings-test
 

@@ -10,12 +10,11 @@ from pnr_status import constraints
 # switch from the settings saved in the netlist, not from its command line, so the route stage sets them here.
 #
 # router2 weights an arc's congestion cost by max(0.05, 1 - criticality^2). While the image misses the dp clock
-# by about half, most dp arcs are near-critical and pay about a twentieth of the congestion cost of others, and
-# the overuse levelled off and rose again on every seed (fifth run record); routed for congestion alone, a seed-1
-# placement got to half the overuse of the best timing-driven route (sixth run record). The route stage therefore
-# routes for congestion alone; the placement stays timing-driven, and the routed timing is still analysed and
-# reported.
-
+# by about half, most dp arcs are near-critical and pay about a twentieth of the congestion cost of others. With
+# router2's own schedule the timing-driven routes levelled off and rose again on every seed (fifth run record),
+# and routing for congestion alone got lower. With wider boxes and a slower schedule both kinds routed, and the
+# timing-driven routes completed where those for congestion alone were stopped (sixth and seventh run records),
+# so the route stage routes timing-driven and this tool keeps the switch for routing for congestion alone.
 
 # The clock constraints that nextpnr derives from the PLLs while it packs are not kept in the placed netlist, so
 # the route stage would time every derived clock at the default 12 MHz. The clocks that the placement timed, with
