@@ -208,3 +208,11 @@ now registered, and every seed meets 107 MHz:
 
 The planted fault F004 named the old form of the x update, which no longer exists, so the fault
 table will report its line as gone.
+
+Descriptor hold and registered requests
+---------------------------------------
+
+At commit c3a021e the back-end holds the descriptor crossing's word in a register before its group logic, and
+the register block registers each request before decoding it (``make backend-ooc``). The three seeds reach 120.4,
+118.8 and 117.1 MHz against 107 MHz. The worst path of seed 1 now runs from the counter fold through the gain
+point read into the register read data, inside the register block.

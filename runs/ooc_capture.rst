@@ -251,3 +251,10 @@ Not run
 The capture chain with its primitives has not been placed in context on the chips' balls, so neither the
 edge-clock routing nor t_CK is checked here. The nextpnr limit on the CLKDIVF of two chips on one side,
 described in the Clock and reset plan, applies to the whole image and is not exercised by this harness.
+
+Decoder with one shot control per chip
+--------------------------------------
+
+At commit c3a021e the decoder keeps one shot control per chip, running a cycle ahead of the record ports, in
+place of the one shared control (``make capture-ooc``, same harness and settings). ``clk_dp`` reaches 192.46,
+182.98 and 173.85 MHz on seeds 1 to 3 and ``clk_cap_in`` 187.93, 181.65 and 177.21 MHz, against 160 MHz.

@@ -267,3 +267,29 @@ were taken with ``-nowidelut`` and the out-of-context runs without it, so the ut
 table of counts differ in LUT4. Run L placed its three seeds one after another on one core, because the
 machine was shared, and ``make faults-test`` ran on the tree of run K, which differs from run L only in
 the reset of the RAM pointer.
+
+Run with the group copies
+-------------------------
+
+At commit c3a021e each group of eight generators runs on its own copy of the line timing, sample enables, line
+settings and fill bus, and gives its slices its own copy of the beam's valid and sample index (``make focus-ooc``,
+same settings as above). One beam synthesizes to 3,956 LUT4 in logic, 1,162 CCU2C, 19 TRELLIS_DPR16X4, 6,331
+flip-flops and 2 DP16KD. The copies cost about 500 flip-flops. The worst ``clk`` path of every seed now starts at a
+generator's own index register and stays inside the generator (5.26 to 5.75 ns, of which 3.34 to 3.83 ns
+routing); the beam's shared ``lead_limit`` register no longer appears.
+
+.. list-table:: Achieved frequency (constraint 160 MHz for ``clk``, 133 MHz for ``sd_clk``)
+   :header-rows: 1
+
+   * - Seed
+     - ``clk`` (MHz)
+     - ``sd_clk`` (MHz)
+   * - 1
+     - 190.04
+     - 528.26
+   * - 2
+     - 177.56
+     - 489.00
+   * - 3
+     - 173.79
+     - 472.81

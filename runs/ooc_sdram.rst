@@ -81,3 +81,11 @@ counter. Two changes got it past 133 MHz:
 
 The controller testbench streams a row of 2,048 words over four banks in 2,099 cycles after these changes,
 against 2,082 before them.
+
+Raw drain with three read cycles
+--------------------------------
+
+At commit c3a021e the DMA allows three cycles from its raw bank read address to the word, for the image's
+per-chip address registers and the block RAM output registers (``make sdram-ooc``). ``clk`` reaches 167.50,
+165.84 and 154.82 MHz on seeds 1 to 3 against 133 MHz, ``dp_clk`` 249.0 to 284.2 MHz and ``usb_clk`` 248.1 to
+257.7 MHz.

@@ -216,3 +216,29 @@ Placed and routed at 160 MHz after the change:
 Two seeds of three meet 160 MHz. Seed 2 misses on the register block's write decision, which was its worst
 path before the change as well (5.94 ns) and which we did not touch. The placed design takes 4,957
 TRELLIS_COMB (5,605 before), 3,838 TRELLIS_FF, 44 TRELLIS_RAMW (76 before) and the same two DP16KD.
+
+Registered write decision
+-------------------------
+
+At commit c3a021e the register block registers a write's decision, register and data and writes the setting a
+cycle later, and takes the sequencer's and chip setup's states a cycle before it judges a request. The group was
+placed and routed on each of the three seeds (``make sequencer-ooc SEQUENCER_SEED=n``, same harness).
+
+.. list-table:: Achieved frequency (constraint 160 MHz for ``clk``)
+   :header-rows: 1
+
+   * - Seed
+     - ``clk``
+     - Worst path
+   * - 1
+     - 171.79 MHz
+     - chip setup's image read into the SPI shift register, 5.82 ns (4.51 ns routing)
+   * - 2
+     - 165.45 MHz
+     - from the sequencer's ``shot_out``, 6.04 ns (4.64 ns routing)
+   * - 3
+     - 170.13 MHz
+     - from the sequencer's ``timer_wait``, 5.88 ns (3.20 ns routing)
+
+All three seeds meet 160 MHz, and the register block's write decision, which held seed 2 at 155.3 MHz, is no
+longer the worst path of any seed.
