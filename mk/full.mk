@@ -5,14 +5,14 @@ FULL_SEEDS ?= 1 2 3 4
 FULL_SEED  ?= 1
 # The primitives' simulation models give their ports; synthesis keeps them as black boxes
 FULL_PRIMS := $(sort $(wildcard sim/prims/*.v))
-# HeAP with a bounded number of attempts per cell: a cell that cannot be legalised stops the run with its name
-# instead of holding the legaliser for hours. The floorplan anchors each slice on its DSP block. Placement and
-# routing are separate stages, so that a placement can be routed again without placing it anew. router2, because
-# router1 still had 208,018 arcs to route after 27 minutes on the best of four seeds, timing-driven with a wide
-# box and a slow schedule (tools/route_settings.py says why). Three threads per seed, so that four seeds share the machine's cores,
-# and router2's congestion maps kept for the run record.
-PLACE_ARGS := --85k --package CABGA381 --speed 8 --placer heap --placer-heap-cell-placement-timeout 3000 \
-  --pre-place flow/floorplan.py --threads 3
+# The static placer with the floorplan: every HeAP placement of the seventh run's netlist crowded the control units
+# among the slices and none routed, while the static placer's placement of seed 2 routed in 125 passes (seventh run
+# record). The floorplan anchors each slice on its DSP block. Placement and routing are separate stages, so that a
+# placement can be routed again without placing it anew. router2, because router1 still had 208,018 arcs to route
+# after 27 minutes on the best of four seeds, timing-driven with a wide box and a slow schedule
+# (tools/route_settings.py says why). Three threads per seed, so that four seeds share the machine's cores, and
+# router2's congestion maps kept for the run record.
+PLACE_ARGS := --85k --package CABGA381 --speed 8 --placer static --pre-place flow/floorplan.py --threads 3
 # The report carries every net's routed delays, from which tools/net_delays.py lists the longest nets per clock
 ROUTE_ARGS := --85k --package CABGA381 --speed 8 --no-pack --no-place --router router2 --threads 3 \
   --detailed-timing-report
