@@ -44,11 +44,8 @@ module tb_queue_link #(
   line_fifo #(.DEPTH_LOG2(FIFO_LOG2), .OFFSET_WIDTH(12), .FREE_WIDTH(16)) source (
     .wclk, .wrst, .wr_en, .wr_offset, .wr_data, .wr_commit, .wr_length, .wr_free,
     .rclk(clk), .rrst(rst), .rd_en(src_rd_en), .rd_data(src_rd_data), .rd_empty(src_rd_empty),
-    .rd_count(src_rd_count)
+    .rd_count(src_rd_count), .rd_reset(src_reset)
   );
-
-  // line_fifo has no port for its read-side reset yet, so the testbench takes it from inside
-  assign src_reset = source.rrst_all;
 
   `QUEUE_LINK #(.WIDTH(16), .COUNT_WIDTH(COUNT_WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .HOPS(HOPS)) dut (
     .clk, .rst, .src_rd_en, .src_rd_data, .src_rd_empty, .src_rd_count, .src_reset, .rd_en, .rd_data, .rd_empty
