@@ -111,8 +111,10 @@ it does neither. A covering test reads open until it exists, and names the inten
        record memory and raw bank on the four block RAMs below it, since the placer had left record halves up to
        60 columns from their multipliers. The image places and routes with it (``make full``, sixth full-size run
        record), and the hops are in the measured alarm latency of 1,133 to 1,734 ns. dp does not meet 120 MHz:
-       the worst routed paths are the decoder's shared record address and shot start, which reach the slices
-       across the die, not the record-to-multiplier paths
+       the worst routed paths were the decoder's shared record address and shot start, which reached the slices
+       across the die, not the record-to-multiplier paths. The seventh run gave the decoder, focus beams and raw
+       banks per-chip or per-group copies of those signals and placed with the static placer; all four seeds
+       routed, with dp at 69.6 to 78.6 MHz (seventh full-size run record)
    * - 12
      - A bit-clock dropout shorter than the monitor's 16-cycle window goes unnoticed and up to four frozen
        samples enter the beams as valid.

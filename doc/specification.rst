@@ -366,8 +366,8 @@ treated the same way wherever it came from. Inside the unit the segment words an
 memories read in parallel (two DP16KD per beam, four in all against the plan's six), so a load of all 32 channels
 takes 73 ``dp`` cycles (about 24 sample periods). Each group of eight generators takes the law words, the sample
 enables and the line settings from its own registered copy, because one shared copy drove all 32 generators across
-the die, and the copy costs the load its 73rd cycle. After the load, a sweep visits one channel per cycle. It reads the
-segment that a generator is missing or, when none is, the next word of a scan over every segment of the law, so
+the die, and the copy costs the load its 73rd cycle. After the load, a sweep visits one channel per cycle. It reads
+the segment that a generator is missing or, when none is, the next word of a scan over every segment of the law, so
 CLAMPED also covers segments that the line never reaches. The lead table does not live in the law buffer. The DMA
 writes it into the sequencer's own table, which selects lead[mask] at the start of each shot.
 
@@ -1093,12 +1093,14 @@ The LUT estimate is 69% of the device, above the requirements' figure of about 5
 decoders and the line queues. The fourth multiplier per channel takes the multipliers from the requirements' 104 to
 136 (87%). The line queues use 32 of the block RAMs that the other units leave free, which keeps 21 spare.
 
-As built, the units synthesize to 64,078 LUT4 equivalents (a CCU2C counted as two, a 16 x 4 distributed RAM as
-six) and 59,903 flip-flops with the hierarchy kept, before the reset-group changes of the third full-size run. The
-slices take 19,200 and the focus generators 12,532, the two largest shares. The image flow moves every synchronous
-reset of fewer than 11 flip-flops into the logic, because all eight flip-flops of a logic tile share one reset
-net and hundreds of small reset groups leave the placer's legaliser without a compatible tile. It also leaves open
-the carry outputs that nothing reads and the carry inputs that a chain's first cell does not use, since nextpnr
-adds a cell at each. The packed image has 65,230 logic cells (78.0%) and 59,269 flip-flops (70.9%), and the run
-records of the full-size runs give the details. With the floorplan of ``flow/floorplan.py`` the image places and
-routes, but its clocks do not yet meet their constraints (sixth full-size run record).
+As built, the units synthesize to 64,078 LUT4 equivalents (a CCU2C counted as two, a 16 x 4 distributed RAM as six)
+and 59,903 flip-flops with the hierarchy kept, before the reset-group changes of the third full-size run. The slices
+take 19,200 and the focus generators 12,532, the two largest shares. The image flow moves every synchronous reset of
+fewer than 11 flip-flops into the logic, because all eight flip-flops of a logic tile share one reset net and
+hundreds of small reset groups leave the placer's legaliser without a compatible tile. It also leaves open the carry
+outputs that nothing reads and the carry inputs that a chain's first cell does not use, since nextpnr adds a cell at
+each. The packed image has 66,128 logic cells (79.1%) and 61,178 flip-flops (73.1%), about 900 and 1,900 of them for
+the per-chip and per-group copies and the register hops that keep long nets free of logic, and the run records of
+the full-size runs give the details. With the floorplan of ``flow/floorplan.py`` and the static placer the image
+placed and routed on all four seeds of the last release run, but its clocks do not yet meet their constraints
+(seventh full-size run record).
