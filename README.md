@@ -56,7 +56,7 @@ Met so far:
 | Murphi models of the link, law buffer and raw ring | all three complete their search with no error, 15 planted rule breaks caught (`make model`, outside CI) |
 | Pin plan | every port on a ball of the LFE5U-85F CABGA381, checked, and a pin-fit top packed, placed, routed and packed into a bitstream (`make pins-test pins-fit`) |
 | Unit testbenches against the bit-exact model | focus generators, slices and sums, back-end, capture and decoder, sequencer, SDRAM and DMA, host link, queue link, crossing library: all pass (`make test`) |
-| Whole image synthesized and packed for the device (CI) | 66,128 of 83,640 logic cells (79.1%), 61,178 flip-flops (73.1%), 184 of 208 DP16KD, 136 of 156 MULT18X18D at c3a021e (`make synth-check`; 65,230 and 59,269 at d568c02); clean-clone CI runs at d568c02 (26 targets) and c3a021e (28 targets) passed every target in 12.3 and 11.3 minutes |
+| Whole image synthesized and packed for the device (CI) | 66,128 of 83,640 logic cells (79.1%), 61,178 flip-flops (73.1%), 184 of 208 DP16KD, 136 of 156 MULT18X18D at c3a021e (`make synth-check`; 65,230 and 59,269 at d568c02); clean-clone CI runs at d568c02 (26 targets), c3a021e and 40d42d4 (28 targets) passed every target in 12.3, 11.3 and 10.4 minutes |
 | Out-of-context timing, a third above each clock | at c3a021e: focus 173.8 to 190.0 MHz (160), capture and decoders 173.9 to 192.5 MHz (160), back-end 117.1 to 120.4 MHz (107), SDRAM 154.8 to 167.5 MHz (133), sequencer group 165.5 to 171.8 MHz on all three seeds (160); earlier: slice 222.3 to 228.8 MHz (160), sums 356.3 to 359.6 MHz (160), host 152.3 MHz (133); see `runs/ooc_*.rst` |
 | Full-size placement and routing | release run of `make full` from a clean clone at 37b0259 (static placer, timing-driven router2, 42 minutes): all four seeds routed and packed into bitstreams; dp 69.6 to 78.6 MHz, be 74.0 to 82.2 MHz, sd 98.3 to 106.3 MHz, usb 74.3 to 86.6 MHz; be meets 80 MHz on seeds 1 and 3 and sd meets 100 MHz on seed 4 (`runs/full_run7.rst`, placement picture `runs/full_run7_placement.png`); the sixth run at d568c02 had routed one seed in four with dp 50.5, be 70.5, sd 89.0 and usb 53.9 MHz (`runs/full_run6.rst`) |
 
