@@ -50,8 +50,7 @@ $(FULL_DIR)/seed%/placed.json: $(FULL_DIR)/bf_top.json FORCE
 # 139 passes (sixth run record).
 # Timing-driven routing with those settings routed the placements on which routing for congestion alone was
 # stopped (sixth and seventh run records). A route still running after ROUTE_TIMEOUT seconds is stopped and
-# fails; the timing-driven routes that finished took 1,870 to 1,885 seconds of router2 with the machine half
-# loaded.
+# fails; on the static placements of the seventh run's release the routes took 729 to 853 seconds of router2.
 ROUTE_TIMEOUT ?= 5400
 ROUTE_SETTINGS := --timing-driven 1 --set router2/bbMargin/x=12 --set router2/bbMargin/y=12 \
   --set router2/histCongWeight=0.5 --set router2/currCongWeightMult=0.5
