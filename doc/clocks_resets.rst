@@ -227,7 +227,7 @@ MHz for net clk_cap[0]``, and ``make pins-fit`` fails when they are missing. We 
      - 100 MHz
      - LPF ``FREQUENCY``
    * - ``fe_bclk_p[n]``
-     - balls F2, H2, J20, L19
+     - balls F2, H2, J20, C18
      - 240 MHz
      - LPF ``FREQUENCY``
    * - edge clock n

@@ -342,9 +342,9 @@ land at record address k.
 The SPI bus runs at 10 MHz (``dp`` divided by 12) in mode 0. A frame has 24 bits, MSB first: a read flag
 (1 = read), a 7-bit register address and 16 data bits. ``fe_spi_mosi`` changes on the falling edge of
 ``fe_spi_sclk`` and the chip samples it on the rising edge. One ``fe_spi_cs_n`` is low at a time. It falls
-50 ns before the first rising edge of the clock and rises 50 ns after the last falling edge, and it stays
-high for at least 200 ns between frames. In a read frame the chip drives ``fe_spi_miso`` during the 16 data
-bits. The FPGA samples it on the ``dp`` edge that launches each rising edge of ``fe_spi_sclk``, a few
+50 ns before the first rising edge of the clock and rises 50 ns after the last falling edge. At least 200 ns
+pass between the end of one frame and the start of the next, whichever chips they address. In a read frame
+the chip drives ``fe_spi_miso`` during the 16 data bits. The FPGA samples it on the ``dp`` edge that launches each rising edge of ``fe_spi_sclk``, a few
 nanoseconds before that edge reaches the ball, and the chip's MISO is assumed valid 30 ns after the falling
 edge.
 
@@ -354,7 +354,8 @@ SPI frame follows at least 10 us after ``fe_reset_n`` rises (assumed chip requir
 Chip bring-up runs for each enabled chip after a ``dp`` reset, when a chip is enabled, and after each loss
 of its bit clock. It resets the chip's capture domain, writes image registers 0x02 to 0x0F in address
 order, writes register 0x01 = 1 (sync pattern), finds the bit offset, checks the handover, and then
-writes register 0x01 with its image value. Image register 0x00 is kept but never sent. Frames take about
+writes register 0x01 with its image value. Register 0x01 = 0 selects sample data, the value that
+configuration leaves in the image. Image register 0x00 is kept but never sent. Frames take about
 3 us each, so bring-up ends well under a millisecond after the bit clock returns.
 
 Pulser
@@ -492,7 +493,8 @@ decides the bus direction with ``usb_oe_n``.
        earlier than after the following edge, leaving one idle cycle.
    * - Direction
      - While both directions have words, the FPGA alternates bursts of at most 256 words each
-       (``DIRECTION_BURST_WORDS``), each cut short when its side runs dry.
+       (``DIRECTION_BURST_WORDS``), each cut short when its side runs dry. A side counts as dry while the
+       board cannot take its words, as while 16 responses wait.
 
 A read of two words followed by a write looks like this, starting from an idle bus:
 
@@ -628,8 +630,8 @@ Every host packet gets exactly one response, and responses leave in request orde
 
 A write or read response leaves within 2 us of the packet's last word, provided no earlier packet is still
 being served and the output path is free. A law upload's response leaves once its last word is in the
-SDRAM, or once its payload has been skipped when it is refused. A refused or failed upload skips all 1,024
-law words, and nothing of it reaches the SDRAM.
+SDRAM. A refused upload is answered at its header, and its 1,024 law words are skipped after that. A failed
+upload skips all 1,024 law words too, and nothing of a refused or failed upload reaches the SDRAM.
 
 Line packet (0x90)
 ~~~~~~~~~~~~~~~~~~
@@ -721,7 +723,7 @@ Status packet (0x93)
 
 A status packet is a snapshot of counters and chip state. It is sent every ``USB_STATUS_INTERVAL``
 microseconds when that register is not zero, and once for each write to ``USB_STATUS_REQUEST``. A request
-made while an earlier one is still waiting is merged with it. The words are read one after another in the
+made before the earlier packet has been sent is merged with it. The words are read one after another in the
 2 us before the packet is queued, so they are not one atomic snapshot. A domain in reset reads as zero, and
 its bit in word 2 says so.
 
@@ -809,8 +811,10 @@ so the checker pairs them by beam and shot number. Raw packets go in slot order.
 the rest of the packet being sent and for the ready packets ahead of it. For an alarm report, with the
 host taking every word, that is at most 2,068 + 16 x 6 + 31 x 11 = 2,505 words, or about 50 us when input
 bursts take half of the bus. Up to 16 responses can wait
-(``RESPONSE_QUEUE_DEPTH``). While 16 wait, the board reads no further host words. Alarm reports have their
-own queue of 16 per beam, and a report that finds it full is counted in ``BE_REPORTS_DROPPED``.
+(``RESPONSE_QUEUE_DEPTH``), besides those already in the 16-word transmit buffer. While 16 wait, the board
+reads host words only into its 16-word receive buffer and the packet being decoded. Alarm reports have their
+own queue, which holds 16 reports per beam and up to two more on their way to the bridge, and a report that
+finds it full is counted in ``BE_REPORTS_DROPPED``.
 
 A line takes space in its beam's line FIFO at its first sample. When the FIFO cannot hold a whole line, the
 line is dropped whole, counted in ``BE_LINES_DROPPED``, and added to word 12 of that beam's next line. A
@@ -1008,7 +1012,8 @@ usb registers (0x0000)
      - 0
      - 12:0 SLOT, the lowest torn law slot (0 when none), 16 TORN: a law slot is torn. A slot is torn when its
        upload was cut by an ``sd`` or ``usb`` reset, until it is uploaded again. A read waits for every earlier
-       law upload.
+       law upload and, after an upload that cleared the lowest torn slot while another stays torn, for the
+       sweep of the torn map, which ends up to 5.2 us after that upload's response.
      -
 
 A write that releases a soft reset (a bit of ``USB_RESET_CONTROL`` from 1 to 0) is answered once the
@@ -1165,6 +1170,7 @@ dp registers (0x1000)
      - RW
      - 0xF
      - 3:0 CHIPS enabled. A disabled chip leaves the aperture, and an enabled one is brought up and joins.
+       Disabling a chip sends no event, and an enabled chip sends a rejoined event when it joins.
      - next pair start (while stopped, immediately)
    * - 0x1141
      - ``DP_CHIP_STATUS``
@@ -1265,7 +1271,8 @@ higher. Both beams are in the ``be`` domain and share its reset.
      - ``BE_GATE_WINDOW``
      - RW
      - 0
-     - gate g: 11:0 START, 27:16 WIDTH in samples. A width of 0 never crosses.
+     - gate g: 11:0 START, 27:16 WIDTH in samples. A width of 0 never crosses. An empty window (width 0, or a
+       start beyond 2,047) gives crossing 0xFFFF, peak 0 and peak position 0xFFFF.
      - next shot boundary
    * - 0x2011 + 2g
      - ``BE_GATE_THRESHOLD``
@@ -1442,8 +1449,9 @@ free, the testbench must accept either outcome.
        ``DP_CHIP_ENABLE`` at the next pair start. Shot table and chip image writes are refused while
        running.
    * - Two gates crossing on one sample
-     - Both alarm pins rise in the same ``be`` cycle. The reports are queued gate 0 first. When both beams
-       have a report ready at once, beam 0 goes first.
+     - Both alarm pins rise in the same ``be`` cycle. A beam queues its reports in crossing order, gate 0
+       first on one sample. When both beams have a report ready at once, beam 0's goes first, and otherwise
+       the order between the beams is free.
    * - Line against a full line FIFO
      - The line is dropped whole at its first sample, counted in ``BE_LINES_DROPPED``, and reported in word
        12 of the beam's next delivered line. Alarm pins and reports are unaffected.
@@ -1463,8 +1471,9 @@ free, the testbench must accept either outcome.
      - Free. The two directions share the bus in bursts of at most 256 words, and neither changes the
        content or order of the other.
    * - Status request while one is waiting or being collected
-     - Merged. One status packet is sent, and words that were read before the request keep their values. An
-       interval expiring meanwhile is merged in the same way.
+     - Merged. A request made before the earlier packet has been sent is merged with it. One status packet is
+       sent, and words that were read before the request keep their values. An interval expiring meanwhile is
+       merged in the same way.
    * - Law upload while ``dp`` is in reset
      - Accepted, because ``dp`` in reset counts as stopped. A run command after it waits for the upload as usual.
    * - Host packets behind a write that sets ``USB_RESET_CONTROL.USB``
@@ -1485,7 +1494,7 @@ free, the testbench must accept either outcome.
        its value at the last fire (or run command) fires a shot as soon as the minimum period allows.
    * - ``DP_SHOT_COMMAND`` waiting when ``TRIGGER_SOURCE`` changes
      - The command stays pending (SHOT_PENDING) and is taken by the next fire, whatever its source, without a
-       count in ``DP_TRIGGERS_MERGED``. Clearing RUN drops it.
+       count in ``DP_TRIGGERS_MERGED``. It fires no shot of its own. Clearing RUN drops it.
    * - ``TRIGGER_SOURCE`` or period change against a trigger that is waiting
      - The source and the period are taken at each period's fire decision, so a change applies to the next
        fire, and a timer count already past the new period fires at once.
@@ -1530,8 +1539,9 @@ either is in reset.
      - dp registers return to reset (RUN is 0), the shot table and chip image are kept, and every capture
        domain is held in reset. No shot is committed in the first 2,112 sample periods (53 us) after the
        reset, while the records are cleared. Afterwards every enabled chip is brought up again. Accesses to dp
-       get status 1 meanwhile. A back-end drops the line of a shot that was cut short. The raw bank is released, and a
-       raw shot that the DMA was draining is abandoned without taking a ring slot.
+       get status 1 meanwhile. A back-end drops the line of a shot that was cut short. A ``dp`` reset sends no
+       lost event, and each chip sends a rejoined event when it is present again. The raw bank is released,
+       and a raw shot that the DMA was draining is abandoned without taking a ring slot.
    * - ``be``
      - every ``alarm`` pin low, LED 3 dark.
      - Both beams' registers return to reset, and their alarm queues and uncommitted lines are cleared.

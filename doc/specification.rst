@@ -496,7 +496,8 @@ The interpolated and weighted sample is
 with r 16-bit signed, w 16-bit unsigned and a 18-bit signed. The largest sum of tap magnitudes over a phase is
 20,480 (phase 5), so the magnitude of v18 is at most 20,480 and the saturation never acts on legal inputs. Delays
 change by at most one sample per sample, so t advances by 0, 1 or 2 and each beam reads only r[t+2] and r[t+3] per
-sample, reusing the two others from the previous window.
+sample, reusing the two others from the previous window. The zero and EARLY rules apply to each of the four taps as
+of the sample that uses it, reused taps included.
 
 .. list-table:: Response of the interpolator
    :header-rows: 1
@@ -1521,9 +1522,9 @@ Each domain has an asynchronously asserted and synchronously released reset, fro
 soft reset register, and for the capture domains from chip setup. Every crossing is held in reset by either side's
 reset and reports not ready on both sides from the moment either reset asserts until both are released and each half
 has seen two of its own clock edges. No port accepts a transfer while the logic behind it is in reset. A register
-access to a domain in reset completes at once with status 1. An access in the first cycles after the reset ends may
-still find the crossing not ready and also completes with status 1, and from then on accesses are performed. The
-registers of a domain return to their reset values.
+access to a domain in reset completes at once with status 1. An access that reaches the ``usb`` side before it has
+seen the domain ready also completes with status 1. The write that releases the reset is answered only after that,
+so an access sent behind it is served. The registers of a domain return to their reset values.
 
 The shot table and the chip image are RAM and keep their words through a ``dp`` reset. A write to either is made a
 cycle after the crossing delivers it, and a reset that asserts after that cycle can no longer stop it. So that the
@@ -1557,8 +1558,8 @@ its reset value.
        at the first group start after the reset, and the shot numbers in the headers show the gap. A line packet
        already begun in ``usb`` completes.
    * - ``sd``
-     - The controller runs the SDRAM initialization (wait, PRECHARGE ALL, eight refreshes, mode register) in
-       0.2 ms, inside the 2.56 ms of refresh slack, so the laws survive. The raw ring pointers restart and
+     - The controller runs PRECHARGE ALL, eight refreshes and the mode register (the 200 us wait only after
+       configuration), in about 2.4 us, inside the 2.56 ms of refresh slack, so the laws survive. The raw ring pointers restart and
        the raw slots in the ring are lost.
      - Both ends of the law handshake are reset, bursts already in the DMA pipeline are cancelled, and the half
        being filled is fetched again. The sequencer holds a fire whose laws are not in. A frozen raw bank stays

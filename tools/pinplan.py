@@ -366,9 +366,9 @@ def rst_table(header, rows):
 BANK_CONTENTS = {
     0: "bridge clock (PLL C), bridge data and control, SDRAM CKE, DQM and bank address",
     1: "SDRAM clock, address, command and data",
-    2: "chip 2, PLL B reference, encoders, chip 2 select",
+    2: "chip 2, chip 3 bit clock, encoders, chip 2 select",
     3: "chip 3, PLL A reference, gate alarms, chip 3 select",
-    6: "chip 1, chip reset, pulser, chip 1 select",
+    6: "chip 1, PLL B reference, chip reset, pulser, chip 1 select",
     7: "chip 0, SPI clock and data, chip 0 select",
     8: "configuration flash, bridge reset, status LEDs",
 }
