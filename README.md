@@ -114,7 +114,7 @@ Open (see Known issues):
 | Refresh pause | the SDRAM model's refresh-rate rule stops a run 193 us into a 300 us sd reset, so in the model that rule, not the 2.56 ms of slack, bounds a pause (`make top-retention-selftest`) |
 | Netlist apod_valid disagreement | `make netlist-smoke` at aff7c6c fails: every line of the CI case is bit-exact to the model, but the testbench's check that all 32 slices' apod_valid agree (added after the netlist test was written) finds slices 2 to 6 at 0 while slice 0 is at 1, at 1,094.775 us, on the rising and on the falling edge of dp. The RTL runs of every case pass the same check. Not analysed |
 | Events dropped at power-on | the chips' power-on rejoin events meet the usb domain still in reset and are dropped and counted as the Interface specification says, so `DP_EVENTS_DROPPED` reads 4 after a power-on and `make top-long` fails its rule that every drop counter reads zero (`runs/top_long.rst`) |
-| Raw bank drain time | a raw bank drains in 0.75 to 0.87 ms during read-back against the Design specification's 0.79 ms, because read-back bursts come in between drain bursts, against the DMA's stated priority; at 400 raw shots/s nothing is refused, and in the host-pause case one drain took about 1.27 ms and a raw shot 1 ms later was refused (`runs/top_long.rst`) |
+| Raw bank drain time | without read-back a raw bank drains in 0.805 ms with groups of two and 0.872 ms with groups of one, against the Design specification's 0.79 ms (one traced drain each, top-level testbench at b55c11d with a trace of the SDRAM commands). The DMA's 16-word drain FIFO also counts the six raw bank reads in flight, so the raw bank read port stops 2 cycles in every 18 and drain bursts go out at 16 words per 18 cycles, about 78 us per bank that the budget has no term for; refresh, row opens and law fetches stay within their budgets. With read-back, bursts of it come in between drain bursts as well, against the DMA's stated priority, and drains took 0.75 to 0.87 ms; at 400 raw shots/s nothing is refused, and in the host-pause case one drain took about 1.27 ms and a raw shot 1 ms later was refused (`runs/top_long.rst`) |
 | Planted faults | rows that a check misses stay in `tests/planted_faults.tsv` and fail `faults-test` until the check is improved; F004 left the table because its line is gone, and F011 was drawn in its place |
 | SDRAM mutant missed | `make sdram-mutants` (outside CI) catches 19 of 20 planted bugs at dd65320; `short_tRCD` is no longer caught, because the controller's new wait for an empty stage A also covers the shortened activate-to-read time, and the row stays in the list (`runs/ooc_sdram.rst`) |
 | Chip 3 rejoin time | chip 3's capture waits for PLL D's LOCK, and with t_LOCK at 15 ms (assumed, the data sheet's table has not been read) it is present again up to about 153 shots after its bit clock returns at 10,000 shots/s, against 100; no option with a divider of its own keeps the frozen pinout on dedicated clock routes (Design specification, section Chip loss and realignment, `make capture-bel`) |
