@@ -79,9 +79,10 @@ full-pack: $(FULL_DIR)/seed$(FULL_SEED)/bf_top.bit
 
 # Every seed runs to its end (-k), and a route that misses timing still passes its stage. The summary is the timing
 # gate: the target fails unless FULL_SEED and at least one other seed meet every clock of flow/clocks.txt, setup
-# and hold, and when any seed did not route. Every routed seed's crossings must be those of the Clock and reset
-# plan, within their spread (tools/crossings.py). The picture shows the placement of FULL_SEED, which exists
-# whether or not it routed.
+# and hold, and when any seed did not route. The placement and the route must time exactly the listed clocks, each
+# within 0.05% of its listed frequency, so that a divider changed in the RTL fails here (tools/pnr_clocks.py).
+# Every routed seed's crossings must be those of the Clock and reset plan, within their spread (tools/crossings.py).
+# The picture shows the placement of FULL_SEED, which exists whether or not it routed.
 full: full-synth
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j4 $(foreach s,$(FULL_SEEDS),$(FULL_DIR)/seed$(s)/bf_top.bit) || status=1; \
@@ -246,3 +247,45 @@ net-delays-test:
 	grep -q "no detailed_net_timings section" $(PNR_STATUS_DIR)/nets_missing.txt
 
 TEST_TARGETS += net-delays-test
+
+# The clock list against hand-made runs: a list of names alone is refused, a constraint 0.05% off passes and one
+# 0.06% off fails, and the gate fails a committed seed whose dp was derived at 96 MHz and routed at 97.9 MHz, a
+# clock that the list does not name and a listed clock that the route did not time
+PNR_CLOCKS_DIR := $(BUILD)/full/pnr-clocks
+PNR_CLOCKS_GATE = $(PYTHON) tools/pnr_report.py $(PNR_CLOCKS_DIR)/$(1)/seed1 $(PNR_CLOCKS_DIR)/$(1)/seed2 \
+  --clocks tests/cases/pnr_report_clocks.txt --committed seed1 --out $(PNR_CLOCKS_DIR)/$(1)/summary.rst \
+  > $(PNR_CLOCKS_DIR)/$(1).txt
+PNR_CLOCKS_CASE = mkdir -p $(PNR_CLOCKS_DIR)/$(1) && ln -sfn $(CURDIR)/tests/cases/pnr_seed_$(2) $(PNR_CLOCKS_DIR)/$(1)/seed1 \
+  && ln -sfn $(CURDIR)/tests/cases/pnr_seed_$(3) $(PNR_CLOCKS_DIR)/$(1)/seed2
+
+.PHONY: pnr-clocks-test
+pnr-clocks-test:
+	@mkdir -p $(PNR_CLOCKS_DIR)
+	! $(PYTHON) tools/pnr_clocks.py --clocks tests/cases/pnr_clocks_names_only.txt \
+	  --report tests/cases/pnr_seed_pass/report.json > $(PNR_CLOCKS_DIR)/names_only.txt
+	grep -qF "pnr_clocks_names_only.txt:2: '\$$glbnet\$$clk_dp' is not a clock name and its frequency" \
+	  $(PNR_CLOCKS_DIR)/names_only.txt
+	$(PYTHON) tools/pnr_clocks.py --clocks tests/cases/pnr_report_clocks.txt --report tests/cases/pnr_seed_pass/report.json \
+	  --log tests/cases/pnr_seed_pass/pnr.log > $(PNR_CLOCKS_DIR)/pass.txt
+	! $(PYTHON) tools/pnr_clocks.py --clocks tests/cases/pnr_report_clocks.txt \
+	  --log tests/cases/pnr_log_clock_tolerance.txt > $(PNR_CLOCKS_DIR)/tolerance.txt
+	grep -qF "\$$glbnet\$$clk_usb timed at 100.06 MHz" $(PNR_CLOCKS_DIR)/tolerance.txt
+	grep -q "failed, 1 difference " $(PNR_CLOCKS_DIR)/tolerance.txt
+	$(call PNR_CLOCKS_CASE,divider,wrong_divider,pass)
+	! $(call PNR_CLOCKS_GATE,divider)
+	grep -qF -- "- \$$glbnet\$$clk_dp timed at 96.0061 MHz in report.json, required 120 MHz" $(PNR_CLOCKS_DIR)/divider.txt
+	grep -qF -- "- \$$glbnet\$$clk_dp timed at 96.01 MHz in pnr.log, required 120 MHz" $(PNR_CLOCKS_DIR)/divider.txt
+	grep -qF -- "- \$$glbnet\$$clk_dp timed at 96.01 MHz in place.log, required 120 MHz" $(PNR_CLOCKS_DIR)/divider.txt
+	grep -qF -- "- \$$glbnet\$$clk_dp 97.90 MHz against 120.00" $(PNR_CLOCKS_DIR)/divider.txt
+	grep -q "the committed seed seed1 does not meet" $(PNR_CLOCKS_DIR)/divider.txt
+	$(call PNR_CLOCKS_CASE,unlisted,unlisted_clock,pass)
+	! $(call PNR_CLOCKS_GATE,unlisted)
+	grep -qF -- "- clock_block.clk_dp90 timed in report.json but not in the clock list" $(PNR_CLOCKS_DIR)/unlisted.txt
+	$(call PNR_CLOCKS_CASE,missing,missing_clock,pass)
+	! $(call PNR_CLOCKS_GATE,missing)
+	grep -qF -- "- \$$glbnet\$$clk_usb missing from report.json" $(PNR_CLOCKS_DIR)/missing.txt
+	$(call PNR_CLOCKS_CASE,pass,pass,pass)
+	$(call PNR_CLOCKS_GATE,pass)
+	grep -q "^Timing gate: passed" $(PNR_CLOCKS_DIR)/pass.txt
+
+TEST_TARGETS += pnr-clocks-test

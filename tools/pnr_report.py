@@ -6,6 +6,7 @@ import pathlib
 import re
 import sys
 
+from pnr_clocks import compare, log_clocks, read_list
 from pnr_status import PASS_LINE, hold_result, related_misses
 
 UTILIZATION = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "EHXPLLL",
@@ -49,15 +50,22 @@ def read_run(folder):
     except ValueError as error:
         hold = str(error)
     paths = report.get("critical_paths", [])
-    return report["utilization"], clocks, paths, hold, related_misses(lines)
+    # The constraints that the placement and the route timed each clock at, for the gate to compare with the list
+    timed = [("report.json", {name: [constraint] for name, (_, constraint) in clocks.items()}),
+             ("pnr.log", log_clocks(log_path))]
+    if (folder / "place.log").exists():
+        timed.append(("place.log", log_clocks(folder / "place.log")))
+    return report["utilization"], clocks, paths, hold, related_misses(lines), timed
 
 
-def misses(run, expected):
-    """What keeps a routed seed from meeting every clock, setup and hold, or an empty list."""
-    clocks, hold, related = run[1], run[3], run[4]
-    found = [f"{name} missing" for name in expected if name not in clocks]
-    found += [f"{name} {achieved:.2f} MHz against {constraint:.2f}" for name, (achieved, constraint)
-              in sorted(clocks.items()) if not achieved > constraint]
+def misses(run, required):
+    """What keeps a routed seed from meeting every clock of the list at its required frequency, setup and hold,
+    or an empty list."""
+    clocks, hold, related, timed = run[1], run[3], run[4], run[5]
+    found = [line for source, figures in timed for line in compare(figures, required, source)] if required else []
+    targets = {name: max(constraint, required.get(name, 0.0)) for name, (_, constraint) in clocks.items()}
+    found += [f"{name} {achieved:.2f} MHz against {targets[name]:.2f}" for name, (achieved, _)
+              in sorted(clocks.items()) if not achieved > targets[name]]
     found += related
     if isinstance(hold, str):
         found.append(f"hold not read: {hold}")
@@ -101,12 +109,12 @@ def main():
     gated = args.clocks is not None or args.committed is not None
     if gated and (args.clocks is None or args.committed is None):
         raise SystemExit("pnr_report: the timing gate needs both --clocks and --committed")
-    expected = []
+    required = {}
     if gated:
-        expected = [line.strip() for line in args.clocks.read_text().splitlines()
-                    if line.strip() and not line.startswith("#")]
-        if not expected:
-            raise SystemExit(f"pnr_report: {args.clocks} names no clock")
+        try:
+            required = read_list(args.clocks)
+        except (OSError, ValueError) as error:
+            raise SystemExit(f"pnr_report: {error}")
         if args.committed not in [folder.name for folder in args.runs]:
             raise SystemExit(f"pnr_report: the committed seed {args.committed} is not among the runs")
 
@@ -128,13 +136,15 @@ def main():
             entry = first[0][name]
             out.append(f"{name:17s}  {entry['used']:9d}  {entry['available']:9d}")
     out += ["=================  =========  =========", "", "Clocks per seed (achieved MHz against the constraint)", ""]
-    clock_names = sorted({c for run in runs.values() for c in run[1]} | set(expected))
-    header = ["Clock"] + list(runs)
-    rows = [[c] + [f"{runs[r][1][c][0]:.1f}/{runs[r][1][c][1]:.1f}" if c in runs[r][1] else "missing" for r in runs]
+    clock_names = sorted({c for run in runs.values() for c in run[1]} | set(required))
+    listed = ["Required"] if gated else []
+    header = ["Clock"] + listed + list(runs)
+    rows = [[c] + [f"{required[c]:g}" if c in required else "not listed" for _ in listed]
+            + [f"{runs[r][1][c][0]:.1f}/{runs[r][1][c][1]:.1f}" if c in runs[r][1] else "missing" for r in runs]
             for c in clock_names]
-    missed = {r: misses(runs[r], expected) for r in runs}
-    rows.append(["hold violations"] + [hold_cell(runs[r][3]) for r in runs])
-    rows.append(["every clock and hold"] + ["met" if not missed[r] else "missed" for r in runs])
+    missed = {r: misses(runs[r], required) for r in runs}
+    rows.append(["hold violations"] + ["" for _ in listed] + [hold_cell(runs[r][3]) for r in runs])
+    rows.append(["every clock and hold"] + ["" for _ in listed] + ["met" if not missed[r] else "missed" for r in runs])
     widths = [max(len(x) for x in col) for col in zip(header, *rows)]
     rule = "  ".join("=" * w for w in widths)
     out += [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)), rule]
