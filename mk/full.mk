@@ -289,3 +289,40 @@ pnr-clocks-test:
 	grep -q "^Timing gate: passed" $(PNR_CLOCKS_DIR)/pass.txt
 
 TEST_TARGETS += pnr-clocks-test
+
+# The image's clock block (PLLs A to C) and capture chains (PLL D on chip 3) under bf_top's instance and net names,
+# placed and routed with the committed LPF. The clocks that nextpnr derives from their settings must be those of
+# flow/clocks.txt at their required frequencies, read by the same code as the gate of make full, and the gate must
+# pass two seeds of it. The harness picks each chip's clocking as bf_top does, which the first step checks.
+CLOCK_BLOCK_DIR   := $(BUILD)/full/clock-block
+CLOCK_BLOCK_PRIMS := sim/prims/EHXPLLL.v sim/prims/DCCA.v sim/prims/ECLKSYNCB.v sim/prims/CLKDIVF.v sim/prims/DELAYG.v \
+                     sim/prims/IDDRX2F.v sim/prims/ECLKBRIDGECS.v
+CLOCK_BLOCK_RTL   := rtl/lib/sync_bit.sv rtl/lib/sync_reset.sv rtl/clocks.sv rtl/cap_chip.sv rtl/cap_gearbox.sv \
+                     tests/cases/clock_block_top.sv
+CLOCK_BLOCK_PNR   := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --threads 1 --lpf $(FULL_LPF) -q
+CLOCK_BLOCK_CHIPS := grep -oE '(clocks clock_block|cap_chip \#\(.CLOCKING\(.*\)\)) '
+
+# $(1) is the run's folder, $(2) its RTL and $(3) its seeds
+define clock_block_run
+	@mkdir -p $(1)
+	yosys -q -l $(1)/synth.log -p "read_slang $(foreach p,$(CLOCK_BLOCK_PRIMS),--blackboxed-module $(basename $(notdir $(p)))) \
+	  $(CLOCK_BLOCK_PRIMS) $(2) --top clock_block_top; synth_ecp5 -top clock_block_top -json $(1)/clock_block.json"
+	for seed in $(3); do mkdir -p $(1)/seed$$seed && rm -f $(1)/seed$$seed/* && \
+	  nice -n 10 $(CLOCK_BLOCK_PNR) --seed $$seed --json $(1)/clock_block.json --report $(1)/seed$$seed/report.json \
+	    --log $(1)/seed$$seed/pnr.log || exit 1; done
+endef
+
+.PHONY: clock-block-test
+clock-block-test:
+	@mkdir -p $(CLOCK_BLOCK_DIR)
+	$(CLOCK_BLOCK_CHIPS) rtl/bf_top.sv > $(CLOCK_BLOCK_DIR)/image_clocking.txt
+	$(CLOCK_BLOCK_CHIPS) tests/cases/clock_block_top.sv | diff -u $(CLOCK_BLOCK_DIR)/image_clocking.txt -
+	test $$(wc -l < $(CLOCK_BLOCK_DIR)/image_clocking.txt) -eq 2
+	$(call clock_block_run,$(CLOCK_BLOCK_DIR),$(CLOCK_BLOCK_RTL),1 2)
+	set -o pipefail; $(PYTHON) tools/pnr_clocks.py --clocks flow/clocks.txt --report $(CLOCK_BLOCK_DIR)/seed1/report.json \
+	  --log $(CLOCK_BLOCK_DIR)/seed1/pnr.log | tee $(CLOCK_BLOCK_DIR)/clocks.txt
+	$(PYTHON) tools/pnr_report.py $(CLOCK_BLOCK_DIR)/seed1 $(CLOCK_BLOCK_DIR)/seed2 --clocks flow/clocks.txt \
+	  --committed seed1 --out $(CLOCK_BLOCK_DIR)/summary.rst > $(CLOCK_BLOCK_DIR)/gate.txt
+	grep "^Timing gate: passed" $(CLOCK_BLOCK_DIR)/gate.txt
+
+TEST_TARGETS += clock-block-test
