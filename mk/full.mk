@@ -326,3 +326,38 @@ clock-block-test:
 	grep "^Timing gate: passed" $(CLOCK_BLOCK_DIR)/gate.txt
 
 TEST_TARGETS += clock-block-test
+
+# The same run on copies with a wrong divider must fail the check and the gate: PLL A with CLKOP_DIV 5, which
+# derives dp at 96 MHz, and PLL D with CLKOS_DIV 5, which derives chip 3's capture clock at 96 MHz
+CLOCK_DIVIDER_DIR := $(BUILD)/full/clock-divider
+
+# $(1) is the copy's name, $(2) the file it changes and $(3) the sed expression
+define clock_divider_plant
+	@mkdir -p $(CLOCK_DIVIDER_DIR)/$(1)
+	sed -e $(3) $(2) > $(CLOCK_DIVIDER_DIR)/$(1)/$(notdir $(2))
+	test $$(diff $(2) $(CLOCK_DIVIDER_DIR)/$(1)/$(notdir $(2)) | grep -c '^>') -eq 1
+	$(call clock_block_run,$(CLOCK_DIVIDER_DIR)/$(1),$(subst $(2),$(CLOCK_DIVIDER_DIR)/$(1)/$(notdir $(2)),$(CLOCK_BLOCK_RTL)),1)
+	! $(PYTHON) tools/pnr_clocks.py --clocks flow/clocks.txt --report $(CLOCK_DIVIDER_DIR)/$(1)/seed1/report.json \
+	  --log $(CLOCK_DIVIDER_DIR)/$(1)/seed1/pnr.log > $(CLOCK_DIVIDER_DIR)/$(1)/clocks.txt
+	! $(PYTHON) tools/pnr_report.py $(CLOCK_DIVIDER_DIR)/$(1)/seed1 --clocks flow/clocks.txt --committed seed1 \
+	  --out $(CLOCK_DIVIDER_DIR)/$(1)/summary.rst > $(CLOCK_DIVIDER_DIR)/$(1)/gate.txt
+endef
+
+.PHONY: clock-divider-test
+clock-divider-test:
+	$(call clock_divider_plant,pll_a,rtl/clocks.sv,"s/\.CLKOP_DIV(4)/.CLKOP_DIV(5)/")
+	cat $(CLOCK_DIVIDER_DIR)/pll_a/clocks.txt
+	grep -qF "\$$glbnet\$$clk_dp timed at 96.0061 MHz in $(CLOCK_DIVIDER_DIR)/pll_a/seed1/report.json, required 120 MHz" \
+	  $(CLOCK_DIVIDER_DIR)/pll_a/clocks.txt
+	grep -q "failed, 2 differences" $(CLOCK_DIVIDER_DIR)/pll_a/clocks.txt
+	grep -qF -- "- \$$glbnet\$$clk_dp timed at 96.0061 MHz in report.json, required 120 MHz" $(CLOCK_DIVIDER_DIR)/pll_a/gate.txt
+	grep -q "^Timing gate: failed, the committed seed seed1 does not meet" $(CLOCK_DIVIDER_DIR)/pll_a/gate.txt
+	$(call clock_divider_plant,pll_d,rtl/cap_chip.sv,"s/\.CLKOS_DIV(4)/.CLKOS_DIV(5)/")
+	cat $(CLOCK_DIVIDER_DIR)/pll_d/clocks.txt
+	grep -qF "\$$glbnet\$$cap_clk[3] timed at 96.0154 MHz in $(CLOCK_DIVIDER_DIR)/pll_d/seed1/report.json, required 120 MHz" \
+	  $(CLOCK_DIVIDER_DIR)/pll_d/clocks.txt
+	grep -q "failed, 2 differences" $(CLOCK_DIVIDER_DIR)/pll_d/clocks.txt
+	grep -qF -- "- \$$glbnet\$$cap_clk[3] timed at 96.0154 MHz in report.json" $(CLOCK_DIVIDER_DIR)/pll_d/gate.txt
+	@echo "clock-divider-test: the check and the gate reject both wrong dividers"
+
+TEST_TARGETS += clock-divider-test
