@@ -31,6 +31,8 @@ pins-test:
 
 # Pin-fit run: every port of the plan with the three PLLs and the capture clock chains through
 # yosys, nextpnr and ecppack, so that the tools accept each ball, standard and clock route.
+# The stub's PLLs are copies for placing the pins, so its derived figures say nothing about the RTL. The clocks
+# that the image's own settings derive are checked by clock-block-test.
 pins-fit:
 	@mkdir -p $(PINS_BUILD)/fit
 	$(PYTHON) tools/pinplan.py --iodb $(PINS_IODB) --lpf $(PINS_BUILD)/fit/bf_top.lpf \
