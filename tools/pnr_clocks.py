@@ -71,8 +71,8 @@ def compare(timed, required, source):
     for name, figures in sorted(timed.items()):
         wrong = sorted({mhz for mhz in figures if name in required and off(mhz, required[name])})
         if wrong:
-            figures = ", ".join(shown(mhz) for mhz in wrong)
-            found.append(f"{name} timed at {figures} MHz in {source}, required {shown(required[name])} MHz")
+            listing = ", ".join(shown(mhz) for mhz in wrong)
+            found.append(f"{name} timed at {listing} MHz in {source}, required {shown(required[name])} MHz")
     return found
 
 
