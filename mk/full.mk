@@ -79,9 +79,10 @@ full-pack: $(FULL_DIR)/seed$(FULL_SEED)/bf_top.bit
 
 # Every seed runs to its end (-k), and a route that misses timing still passes its stage. The summary is the timing
 # gate: the target fails unless FULL_SEED and at least one other seed meet every clock of flow/clocks.txt, setup
-# and hold, and when any seed did not route. Every routed seed's crossings must be those of the Clock and reset
-# plan, within their spread (tools/crossings.py). The picture shows the placement of FULL_SEED, which exists
-# whether or not it routed.
+# and hold, and when any seed did not route. The placement and the route must time exactly the listed clocks, each
+# within 0.05% of its listed frequency, so that a divider changed in the RTL fails here (tools/pnr_clocks.py).
+# Every routed seed's crossings must be those of the Clock and reset plan, within their spread (tools/crossings.py).
+# The picture shows the placement of FULL_SEED, which exists whether or not it routed.
 full: full-synth
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j4 $(foreach s,$(FULL_SEEDS),$(FULL_DIR)/seed$(s)/bf_top.bit) || status=1; \
@@ -246,3 +247,117 @@ net-delays-test:
 	grep -q "no detailed_net_timings section" $(PNR_STATUS_DIR)/nets_missing.txt
 
 TEST_TARGETS += net-delays-test
+
+# The clock list against hand-made runs: a list of names alone is refused, a constraint 0.05% off passes and one
+# 0.06% off fails, and the gate fails a committed seed whose dp was derived at 96 MHz and routed at 97.9 MHz, a
+# clock that the list does not name and a listed clock that the route did not time
+PNR_CLOCKS_DIR := $(BUILD)/full/pnr-clocks
+PNR_CLOCKS_GATE = $(PYTHON) tools/pnr_report.py $(PNR_CLOCKS_DIR)/$(1)/seed1 $(PNR_CLOCKS_DIR)/$(1)/seed2 \
+  --clocks tests/cases/pnr_report_clocks.txt --committed seed1 --out $(PNR_CLOCKS_DIR)/$(1)/summary.rst \
+  > $(PNR_CLOCKS_DIR)/$(1).txt
+PNR_CLOCKS_CASE = mkdir -p $(PNR_CLOCKS_DIR)/$(1) && ln -sfn $(CURDIR)/tests/cases/pnr_seed_$(2) $(PNR_CLOCKS_DIR)/$(1)/seed1 \
+  && ln -sfn $(CURDIR)/tests/cases/pnr_seed_$(3) $(PNR_CLOCKS_DIR)/$(1)/seed2
+
+.PHONY: pnr-clocks-test
+pnr-clocks-test:
+	@mkdir -p $(PNR_CLOCKS_DIR)
+	! $(PYTHON) tools/pnr_clocks.py --clocks tests/cases/pnr_clocks_names_only.txt \
+	  --report tests/cases/pnr_seed_pass/report.json > $(PNR_CLOCKS_DIR)/names_only.txt
+	grep -qF "pnr_clocks_names_only.txt:2: '\$$glbnet\$$clk_dp' is not a clock name and its frequency" \
+	  $(PNR_CLOCKS_DIR)/names_only.txt
+	$(PYTHON) tools/pnr_clocks.py --clocks tests/cases/pnr_report_clocks.txt --report tests/cases/pnr_seed_pass/report.json \
+	  --log tests/cases/pnr_seed_pass/pnr.log > $(PNR_CLOCKS_DIR)/pass.txt
+	! $(PYTHON) tools/pnr_clocks.py --clocks tests/cases/pnr_report_clocks.txt \
+	  --log tests/cases/pnr_log_clock_tolerance.txt > $(PNR_CLOCKS_DIR)/tolerance.txt
+	grep -qF "\$$glbnet\$$clk_usb timed at 100.06 MHz" $(PNR_CLOCKS_DIR)/tolerance.txt
+	grep -q "failed, 1 difference " $(PNR_CLOCKS_DIR)/tolerance.txt
+	$(call PNR_CLOCKS_CASE,divider,wrong_divider,pass)
+	! $(call PNR_CLOCKS_GATE,divider)
+	grep -qF -- "- \$$glbnet\$$clk_dp timed at 96.0061 MHz in report.json, required 120 MHz" $(PNR_CLOCKS_DIR)/divider.txt
+	grep -qF -- "- \$$glbnet\$$clk_dp timed at 96.01 MHz in pnr.log, required 120 MHz" $(PNR_CLOCKS_DIR)/divider.txt
+	grep -qF -- "- \$$glbnet\$$clk_dp timed at 96.01 MHz in place.log, required 120 MHz" $(PNR_CLOCKS_DIR)/divider.txt
+	grep -qF -- "- \$$glbnet\$$clk_dp 97.90 MHz against 120.00" $(PNR_CLOCKS_DIR)/divider.txt
+	grep -q "the committed seed seed1 does not meet" $(PNR_CLOCKS_DIR)/divider.txt
+	$(call PNR_CLOCKS_CASE,unlisted,unlisted_clock,pass)
+	! $(call PNR_CLOCKS_GATE,unlisted)
+	grep -qF -- "- clock_block.clk_dp90 timed in report.json but not in the clock list" $(PNR_CLOCKS_DIR)/unlisted.txt
+	$(call PNR_CLOCKS_CASE,missing,missing_clock,pass)
+	! $(call PNR_CLOCKS_GATE,missing)
+	grep -qF -- "- \$$glbnet\$$clk_usb missing from report.json" $(PNR_CLOCKS_DIR)/missing.txt
+	$(call PNR_CLOCKS_CASE,pass,pass,pass)
+	$(call PNR_CLOCKS_GATE,pass)
+	grep -q "^Timing gate: passed" $(PNR_CLOCKS_DIR)/pass.txt
+
+TEST_TARGETS += pnr-clocks-test
+
+# The image's clock block (PLLs A to C) and capture chains (PLL D on chip 3) under bf_top's instance and net names,
+# placed and routed with the committed LPF. The clocks that nextpnr derives from their settings must be those of
+# flow/clocks.txt at their required frequencies, read by the same code as the gate of make full, and the gate must
+# pass two seeds of it. The harness picks each chip's clocking as bf_top does, which the first step checks.
+CLOCK_BLOCK_DIR   := $(BUILD)/full/clock-block
+CLOCK_BLOCK_PRIMS := sim/prims/EHXPLLL.v sim/prims/DCCA.v sim/prims/ECLKSYNCB.v sim/prims/CLKDIVF.v sim/prims/DELAYG.v \
+                     sim/prims/IDDRX2F.v sim/prims/ECLKBRIDGECS.v
+CLOCK_BLOCK_RTL   := rtl/lib/sync_bit.sv rtl/lib/sync_reset.sv rtl/clocks.sv rtl/cap_chip.sv rtl/cap_gearbox.sv \
+                     tests/cases/clock_block_top.sv
+CLOCK_BLOCK_PNR   := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --threads 1 --lpf $(FULL_LPF) -q
+CLOCK_BLOCK_CHIPS := grep -oE '(clocks clock_block|cap_chip \#\(.CLOCKING\(.*\)\)) '
+
+# $(1) is the run's folder, $(2) its RTL and $(3) its seeds
+define clock_block_run
+	@mkdir -p $(1)
+	yosys -q -l $(1)/synth.log -p "read_slang $(foreach p,$(CLOCK_BLOCK_PRIMS),--blackboxed-module $(basename $(notdir $(p)))) \
+	  $(CLOCK_BLOCK_PRIMS) $(2) --top clock_block_top; synth_ecp5 -top clock_block_top -json $(1)/clock_block.json"
+	for seed in $(3); do mkdir -p $(1)/seed$$seed && rm -f $(1)/seed$$seed/* && \
+	  nice -n 10 $(CLOCK_BLOCK_PNR) --seed $$seed --json $(1)/clock_block.json --report $(1)/seed$$seed/report.json \
+	    --log $(1)/seed$$seed/pnr.log || exit 1; done
+endef
+
+.PHONY: clock-block-test
+clock-block-test:
+	@mkdir -p $(CLOCK_BLOCK_DIR)
+	$(CLOCK_BLOCK_CHIPS) rtl/bf_top.sv > $(CLOCK_BLOCK_DIR)/image_clocking.txt
+	$(CLOCK_BLOCK_CHIPS) tests/cases/clock_block_top.sv | diff -u $(CLOCK_BLOCK_DIR)/image_clocking.txt -
+	test $$(wc -l < $(CLOCK_BLOCK_DIR)/image_clocking.txt) -eq 2
+	$(call clock_block_run,$(CLOCK_BLOCK_DIR),$(CLOCK_BLOCK_RTL),1 2)
+	set -o pipefail; $(PYTHON) tools/pnr_clocks.py --clocks flow/clocks.txt --report $(CLOCK_BLOCK_DIR)/seed1/report.json \
+	  --log $(CLOCK_BLOCK_DIR)/seed1/pnr.log | tee $(CLOCK_BLOCK_DIR)/clocks.txt
+	$(PYTHON) tools/pnr_report.py $(CLOCK_BLOCK_DIR)/seed1 $(CLOCK_BLOCK_DIR)/seed2 --clocks flow/clocks.txt \
+	  --committed seed1 --out $(CLOCK_BLOCK_DIR)/summary.rst > $(CLOCK_BLOCK_DIR)/gate.txt
+	grep "^Timing gate: passed" $(CLOCK_BLOCK_DIR)/gate.txt
+
+TEST_TARGETS += clock-block-test
+
+# The same run on copies with a wrong divider must fail the check and the gate: PLL A with CLKOP_DIV 5, which
+# derives dp at 96 MHz, and PLL D with CLKOS_DIV 5, which derives chip 3's capture clock at 96 MHz
+CLOCK_DIVIDER_DIR := $(BUILD)/full/clock-divider
+
+# $(1) is the copy's name, $(2) the file it changes and $(3) the sed expression
+define clock_divider_plant
+	@mkdir -p $(CLOCK_DIVIDER_DIR)/$(1)
+	sed -e $(3) $(2) > $(CLOCK_DIVIDER_DIR)/$(1)/$(notdir $(2))
+	test $$(diff $(2) $(CLOCK_DIVIDER_DIR)/$(1)/$(notdir $(2)) | grep -c '^>') -eq 1
+	$(call clock_block_run,$(CLOCK_DIVIDER_DIR)/$(1),$(subst $(2),$(CLOCK_DIVIDER_DIR)/$(1)/$(notdir $(2)),$(CLOCK_BLOCK_RTL)),1)
+	! $(PYTHON) tools/pnr_clocks.py --clocks flow/clocks.txt --report $(CLOCK_DIVIDER_DIR)/$(1)/seed1/report.json \
+	  --log $(CLOCK_DIVIDER_DIR)/$(1)/seed1/pnr.log > $(CLOCK_DIVIDER_DIR)/$(1)/clocks.txt
+	! $(PYTHON) tools/pnr_report.py $(CLOCK_DIVIDER_DIR)/$(1)/seed1 --clocks flow/clocks.txt --committed seed1 \
+	  --out $(CLOCK_DIVIDER_DIR)/$(1)/summary.rst > $(CLOCK_DIVIDER_DIR)/$(1)/gate.txt
+endef
+
+.PHONY: clock-divider-test
+clock-divider-test:
+	$(call clock_divider_plant,pll_a,rtl/clocks.sv,"s/\.CLKOP_DIV(4)/.CLKOP_DIV(5)/")
+	cat $(CLOCK_DIVIDER_DIR)/pll_a/clocks.txt
+	grep -qF "\$$glbnet\$$clk_dp timed at 96.0061 MHz in $(CLOCK_DIVIDER_DIR)/pll_a/seed1/report.json, required 120 MHz" \
+	  $(CLOCK_DIVIDER_DIR)/pll_a/clocks.txt
+	grep -q "failed, 2 differences" $(CLOCK_DIVIDER_DIR)/pll_a/clocks.txt
+	grep -qF -- "- \$$glbnet\$$clk_dp timed at 96.0061 MHz in report.json, required 120 MHz" $(CLOCK_DIVIDER_DIR)/pll_a/gate.txt
+	grep -q "^Timing gate: failed, the committed seed seed1 does not meet" $(CLOCK_DIVIDER_DIR)/pll_a/gate.txt
+	$(call clock_divider_plant,pll_d,rtl/cap_chip.sv,"s/\.CLKOS_DIV(4)/.CLKOS_DIV(5)/")
+	cat $(CLOCK_DIVIDER_DIR)/pll_d/clocks.txt
+	grep -qF "\$$glbnet\$$cap_clk[3] timed at 96.0154 MHz in $(CLOCK_DIVIDER_DIR)/pll_d/seed1/report.json, required 120 MHz" \
+	  $(CLOCK_DIVIDER_DIR)/pll_d/clocks.txt
+	grep -q "failed, 2 differences" $(CLOCK_DIVIDER_DIR)/pll_d/clocks.txt
+	grep -qF -- "- \$$glbnet\$$cap_clk[3] timed at 96.0154 MHz in report.json" $(CLOCK_DIVIDER_DIR)/pll_d/gate.txt
+	@echo "clock-divider-test: the check and the gate reject both wrong dividers"
+
+TEST_TARGETS += clock-divider-test
