@@ -206,9 +206,20 @@ derived clocks. The ECP5 packer in the nextpnr source does derive them before pl
 period from the CLKI constraint, CLKI_DIV, CLKFB_DIV and the divider of the FEEDBK_PATH output (CLKOP to CLKOS3 and
 the internal forms ``INT_OP`` to ``INT_OS3``, and nothing for any other path), ECLKSYNCB, ECLKBRIDGECS and DCCA
 copy their input's constraint, and CLKDIVF divides it by 2.0 or 3.5. Phase settings play no part. A ``FREQUENCY``
-given on a derived net wins, with a warning when the two differ, so we give none. The pin-fit run shows the derived
-constraints in its log, for example ``Derived frequency constraint of 120.0 MHz for net clk_dp`` and ``... 120.0
-MHz for net clk_cap[0]``, and ``make pins-fit`` fails when they are missing. We do not use ``--freq``.
+given on a derived net wins, with a warning when the two differ, so we give none. We do not use ``--freq``.
+
+``flow/clocks.txt`` lists every clock that a route of the image must time with its required frequency from the
+table below. Because nextpnr derives each constraint from the RTL's PLL and divider settings, a wrong divider
+would otherwise be timed against its own wrong figure. ``tools/pnr_clocks.py`` compares each clock that the
+placement log, the route log and the report time with the list and fails on a clock more than 0.05% away from
+it, on a listed clock that is not timed and on a timed clock that is not listed. nextpnr rounds periods to whole
+picoseconds at the LPF and at each PLL or divider, so the capture clocks read 120.0192 MHz (0.016% high), while
+the smallest real change, one divider step, moves a clock by 0.78%. ``make clock-block-test`` places and routes
+the image's own clock block and capture chains (PLLs A to D) under the top level's names and checks their derived
+clocks this way, and ``make clock-divider-test`` shows copies with PLL A's ``CLKOP_DIV`` or PLL D's ``CLKOS_DIV``
+at 5 rejected by the check and by the gate. Clocks that the routes of the image do not time (the edge clocks of
+chips 0 to 2, the ``dp`` + 90 degrees copy and the SDRAM clock) have no line, and the check fails when a route
+times one. The pin-fit stub carries copies of the PLL settings only to place the pins.
 
 .. list-table:: Clocks and their constraints
    :header-rows: 1
@@ -289,7 +300,7 @@ that every seed keeps its figures, and the summary of ``make full`` counts the v
 last completed route. The log only counts as clean when that report's critical paths and frequency lines are
 there, so a log that was cut short or came from another step fails. The summary is also the timing gate of
 ``make full``. The target fails unless the committed seed (``FULL_SEED``) and at least one other seed meet every
-clock listed in ``flow/clocks.txt``, setup and hold.
+clock listed in ``flow/clocks.txt`` at its required frequency, setup and hold.
 
 ``make hold-case-test`` shows that the reading sees a real violation. Its case is a register whose clock passes
 four LUTs at the far corner of the die, placed beside the register that feeds it. nextpnr reports that path at

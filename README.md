@@ -31,7 +31,7 @@ It runs every target in `TEST_TARGETS` (`tools/run_tests.py`) and closes with a 
 | Command | What it does |
 |---|---|
 | `make model` | Murphi models of the ordering rules (rumur), outside CI |
-| `make full` | full-size synthesis, placement and routing on four seeds, packing, report and placement picture; fails unless `FULL_SEED` and one other seed meet every clock, setup and hold, and on any routed seed whose crossings fail `tools/crossings.py` |
+| `make full` | full-size synthesis, placement and routing on four seeds, packing, report and placement picture; fails unless `FULL_SEED` and one other seed meet every clock of `flow/clocks.txt` at its required frequency, setup and hold, and on any routed seed whose crossings fail `tools/crossings.py` |
 | `make <unit>-ooc` | out-of-context timing of one unit |
 | `make top-long` | release runs of 111 and 151 ms at full size (10,000 shots/s, 400 raw shots/s, a host pause) with their rates, SDRAM bandwidth and drop counters, outside CI (77 and 92 minutes, one core each) |
 | `make netlist-smoke` | the CI case on the synthesized netlist of the whole image, bit-exact to the model, outside CI (about 33 minutes from scratch on three cores) |
