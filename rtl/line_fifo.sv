@@ -1,9 +1,8 @@
 // Dual-clock packet FIFO in block RAM with a registered read. The writer puts a packet's words at
 // offsets from the committed end and then commits its length, so the reader only ever sees whole
 // packets. The committed end crosses as a binary value held under a toggle handshake, because a
-// commit moves it by a whole packet, and the read pointer crosses back in Gray code. Either
-// side's reset empties the FIFO, and both sides report no room and nothing to read until both
-// resets are released.
+// commit moves it by a whole packet, and the read pointer crosses back in Gray code. A reset of the
+// reading side empties the FIFO, while a reset of the writing side only drops the packet being written.
 module line_fifo #(
   parameter int DEPTH_LOG2   = 14,
   parameter int CAPACITY     = 1 << DEPTH_LOG2,
@@ -42,10 +41,18 @@ module line_fifo #(
     return result;
   endfunction
 
+  // Resets
+  logic write_reset;
+  logic write_clear;
   logic wrst_all;
   logic rrst_all;
-  sync_reset u_wrst (.clk(wclk), .rst_in(wrst | rrst), .rst_out(wrst_all));
-  sync_reset u_rrst (.clk(rclk), .rst_in(wrst | rrst), .rst_out(rrst_all));
+  sync_reset u_wrst (.clk(wclk), .rst_in(wrst), .rst_out(write_reset));
+  sync_reset u_wclear (.clk(wclk), .rst_in(rrst), .rst_out(write_clear));
+  sync_reset u_rrst (.clk(rclk), .rst_in(rrst), .rst_out(rrst_all));
+
+  // The write side's own reset stops writes and commits but leaves the committed end and its
+  // handshake running, so the words already committed are still read out whole.
+  assign wrst_all = write_reset || write_clear;
 
   logic [15:0] memory [DEPTH];
 
@@ -78,20 +85,21 @@ module line_fifo #(
   logic [DEPTH_LOG2:0] published;
   logic                accept_toggle_w;
 
-  sync_bit #(.WIDTH(DEPTH_LOG2 + 1)) u_read_gray (.clk(wclk), .rst(wrst_all), .d(read_gray), .q(read_gray_w));
-  sync_bit u_accept (.clk(wclk), .rst(wrst_all), .d(accept_toggle), .q(accept_toggle_w));
+  sync_bit #(.WIDTH(DEPTH_LOG2 + 1)) u_read_gray (.clk(wclk), .rst(write_clear), .d(read_gray), .q(read_gray_w));
+  sync_bit u_accept (.clk(wclk), .rst(write_clear), .d(accept_toggle), .q(accept_toggle_w));
 
   assign used = committed - from_gray(read_gray_w);
 
+  // Commits are refused during a write reset, which drops the packet being written. A commit in the
+  // reset's first cycle can come with the packet's last word, which the reset stops as well.
   always_ff @(posedge wclk) begin
-    if (wrst_all) begin
+    if (write_clear) begin
       committed      <= '0;
       published      <= '0;
       publish_toggle <= 1'b0;
       publish_busy   <= 1'b0;
-      wr_free        <= '0;
     end else begin
-      if (wr_commit)
+      if (wr_commit && !write_reset)
         committed <= committed + (DEPTH_LOG2 + 1)'(wr_length);
 
       if (!publish_busy && published != committed) begin
@@ -101,9 +109,9 @@ module line_fifo #(
       end else if (publish_busy && accept_toggle_w == publish_toggle) begin
         publish_busy <= 1'b0;
       end
-
-      wr_free <= FREE_WIDTH'(CAPACITY - int'(used));
     end
+
+    wr_free <= wrst_all ? '0 : FREE_WIDTH'(CAPACITY - int'(used));
   end
 
   // Read side
