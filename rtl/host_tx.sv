@@ -1,9 +1,9 @@
 // Board packet transmitter. At each packet boundary it takes the first ready source in the order
 // responses, alarm reports (beam 0 first), chip events, status, lines (beams in turn) and raw data, and
-// sends that packet whole. Queued sources hold whole packets, so a started packet never waits for its
-// words, and a queue emptied by its writer's reset in mid-packet is padded with zero words to its stated
-// length to keep the host in step. A response that carries the usb soft reset is the last packet, and
-// the reset starts once its words have left.
+// sends that packet whole. Queued sources hold whole packets and keep them through their writers'
+// resets, so a started packet never waits for its words, and only the usb reset, which resets this block
+// as well, empties them. A response that carries the usb soft reset is the last packet, and the reset
+// starts once its words have left.
 module host_tx #(
   parameter int TX_DEPTH_LOG2 = 4
 ) (
@@ -110,12 +110,12 @@ module host_tx #(
   logic [31:0] data;
   logic [47:0] chip_event;
 
-  // Queue of the current source, cleared when the queue runs empty in mid-packet
+  // Queue of the current source
   logic [7:0]  reading;
   logic        from_queue;
   logic [15:0] queue_data;
 
-  assign from_queue = (reading & ready_now) != '0;
+  assign from_queue = reading != '0;
 
   always_comb begin
     queue_data = raw_rd_data;
@@ -270,16 +270,14 @@ module host_tx #(
         left    <= left - 1'b1;
         more    <= several;
         several <= left >= 16'd3;
-        if (!from_queue)
-          reading <= '0;
       end
 
       // the length word of a queued packet
       if (push_length) begin
         length_known <= 1'b1;
-        left         <= push_queue ? queue_data : '0;
-        more         <= push_queue && queue_data != '0;
-        several      <= push_queue && queue_data >= 16'd2;
+        left         <= queue_data;
+        more         <= queue_data != '0;
+        several      <= queue_data >= 16'd2;
       end
 
       if (sending && length_known && !more) begin
