@@ -84,6 +84,7 @@ module sd_raw_fifo (
   logic        discarding;
   logic [1:0]  discard_to;
   logic [10:0] index_after;
+  logic        offered;
 
   sync_bit #(.WIDTH(2)) committed_sync (.clk(usb_clk), .rst(usb_rst), .d(committed_gray), .q(committed_gray_usb));
   sync_reset sd_reset_sync (.clk(usb_clk), .rst_in(rst), .rst_out(sd_reset));
@@ -107,7 +108,10 @@ module sd_raw_fifo (
       index      <= '0;
       discarding <= 1'b0;
       discard_to <= '0;
+      offered    <= 1'b0;
     end else begin
+      offered <= ready;
+
       ready <= !started && !start && !sd_reset && !discarding && committed_usb != taken;
 
       if (start && !started) begin
@@ -124,12 +128,14 @@ module sd_raw_fifo (
       end
 
       // Packets committed before an sd reset and not started are stepped over one at a time,
-      // so that sd sees the count move by one Gray step at a time.
+      // so that sd sees the count move by one Gray step at a time. A start comes two cycles after
+      // the ready that it follows, so no step is taken while ready or offered is still high, or the
+      // packet about to start would be stepped over under its own header.
       if (sd_reset) begin
         discarding <= 1'b1;
         discard_to <= committed_usb;
       end
-      if (discarding && !started && !start) begin
+      if (discarding && !started && !start && !ready && !offered) begin
         if (taken != discard_to)
           taken <= taken + 2'd1;
         else if (!sd_reset)
