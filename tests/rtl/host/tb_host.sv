@@ -553,17 +553,6 @@ module tb_host;
   realtime response_times [$];
   realtime other_times [$];
 
-  // A queue emptied by its writer's reset in mid-packet is sent on with zero words
-  bit allow_padding = 1'b0;
-  int padded_packets = 0;
-
-  function automatic bit padded_from(input words_t words, input int first);
-    for (int i = first; i < words.size(); i++)
-      if (words[i] != '0)
-        return 1'b0;
-    return 1'b1;
-  endfunction
-
   function automatic int source_of(input words_t words);
     unique case (words[0])
       16'hA590: return int'(words[2][0]);
@@ -613,13 +602,8 @@ module tb_host;
       else
         foreach (want[i])
           if (want[i] !== words[i]) begin
-            if (allow_padding && padded_from(words, i)) begin
-              $display("%s packet %0d padded with zeros from word %0d", source_names[source], received[source], i);
-              padded_packets++;
-            end else begin
-              miss($sformatf("%s packet %0d word %0d is %04x, expected %04x", source_names[source],
-                             received[source], i, words[i], want[i]));
-            end
+            miss($sformatf("%s packet %0d word %0d is %04x, expected %04x", source_names[source],
+                           received[source], i, words[i], want[i]));
             break;
           end
       received[source]++;
@@ -1290,11 +1274,10 @@ module tb_host;
     drain_responses("status");
   endtask
 
-  // A be reset empties a line queue under a line packet on the bus: the packet keeps its length and the
-  // link goes on
+  // A be reset under a line packet on the bus: the packet already begun arrives whole with its own words
+  // and the link goes on
   task automatic case_be_reset_mid_line();
     begin_case("be reset under a line packet on the bus");
-    allow_padding = 1'b1;
     host.bridge.stall_random(3, 20, 60);
     to_write[0].push_back(line_packet(0, 1000));
     wait (dut.transmitter.sending && dut.transmitter.source == 3'd5 && dut.transmitter.index > 300);
@@ -1303,12 +1286,11 @@ module tb_host;
     be_hold = 1'b0;
     host.bridge.stall_random(0, 2, 60);
     wait_us(40);
-    check_read(16'h0002, scratch_value, "scratch after the cut line");
-    if (padded_packets != 1)
-      miss($sformatf("%0d padded line packets after a be reset under one", padded_packets));
+    check_read(16'h0002, scratch_value, "scratch after the line");
+    if (expected.size() != 0)
+      miss($sformatf("%0d board packets still expected after a be reset under a line packet", expected.size()));
     expected.delete();
     expected_source.delete();
-    allow_padding = 1'b0;
     drain_responses("be reset in mid line");
   endtask
 
