@@ -199,7 +199,7 @@ module dp_regs (
   // Table and image writes are made a cycle after the request, from this block's copies of the address and
   // data that the crossing holds, so the memories' enables come straight from flops.
   assign table_addr  = address_in[9:0];
-  assign table_wdata = wdata_in;
+  assign table_wdata = {1'b0, wdata_in[30:0]};
   assign image_addr  = address_in[5:0];
   assign image_wdata = wdata_in[15:0];
 
