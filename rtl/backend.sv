@@ -18,7 +18,7 @@ module backend #(
 
   input  logic         tail_valid,
   output logic         tail_ready,
-  input  logic [95:0]  tail,
+  input  logic [96:0]  tail,
 
   input  logic         smp_valid,
   output logic         smp_ready,
@@ -198,7 +198,7 @@ module backend #(
   logic [26:0] shot_number_low, tail_distance;
   logic        tail_match, tail_done, tail_release;
   logic        tail_held_valid;
-  logic [95:0] tail_held;
+  logic [96:0] tail_held;
 
   assign tail_ready    = tail_valid && !tail_held_valid && !datapath_rst;
   assign tail_distance = tail_held[31:5] - shot_number_low;
@@ -222,6 +222,16 @@ module backend #(
   assign adopt        = take_desc && slopes_ready;
   assign line_first   = pop && shot_used && shot_last && sample_index == 11'd0;
   assign line_abort   = source_late && state != WAIT_DESC && shot_used && shot_last;
+
+  // A shot that a stop cancelled after its beam had started comes with a marked tail, sent at the cancel and
+  // so held here before the shot's last sample. We drop its line as a reset would, but count no drop,
+  // because its group was left open and gives no line.
+  logic tail_cancelled;
+  logic line_cancel;
+
+  assign tail_cancelled = tail_match && state == TAIL && tail_held[96];
+  assign line_cancel    = tail_cancelled && shot_used && shot_last;
+
   assign next_count   = held[0] ? 8'd1 : (group_count == 8'hFF ? group_count : group_count + 8'd1);
 
   // The correction depends only on N / 2^nshift, so N is shifted up until bit 7 is set and the
@@ -278,8 +288,11 @@ module backend #(
           end
 
         TAIL:
-          if (tail_done)
+          if (tail_done) begin
             state <= shot_used && shot_last ? DRAIN : WAIT_DESC;
+            if (tail_cancelled)
+              in_group <= 1'b0;
+          end
 
         DRAIN:
           if (!line_busy)
@@ -495,7 +508,7 @@ module backend #(
   be_gates gates (
     .clk             (clk),
     .rst             (rst_line),
-    .line_start      (line_open || line_abort),
+    .line_start      (line_open || line_abort || line_cancel),
     .gate_start      (active_gate_start),
     .gate_width      (active_gate_width),
     .gate_threshold  (active_gate_threshold),
@@ -523,6 +536,7 @@ module backend #(
     .rst               (rst_line),
     .line_open         (line_open),
     .line_abort        (line_abort),
+    .line_cancel       (line_cancel),
     .compression_log2  (active_compression),
     .header_flags      ({group_lost != 4'd0, group_changed, group_early, group_clamped, group_late}),
     .header_law        (group_law),

@@ -11,6 +11,7 @@ module be_line #(
 
   input  logic              line_open,
   input  logic              line_abort,
+  input  logic              line_cancel,
   input  logic [2:0]        compression_log2,
   input  logic [4:0]        header_flags,
   input  logic [12:0]       header_law,
@@ -140,7 +141,7 @@ module be_line #(
   logic drop_now;
   assign drop_now = (state == IDLE && line_open && !room)
                  || (state != IDLE && line_abort && accepted)
-                 || (state != IDLE && !line_abort && lost);
+                 || (state != IDLE && !line_abort && !line_cancel && lost);
 
   always_ff @(posedge clk) begin
     line_we     <= 1'b0;
@@ -156,7 +157,7 @@ module be_line #(
       line_waddr  <= '0;
       line_wdata  <= '0;
       point_max   <= '0;
-    end else if (line_abort) begin
+    end else if (line_abort || line_cancel) begin
       state    <= IDLE;
       accepted <= 1'b0;
     end else begin

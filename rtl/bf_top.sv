@@ -401,14 +401,14 @@ module bf_top (
   // Beam samples and shot descriptors into be
   logic [1:0]         desc_we, desc_full, tail_we, tail_full;
   logic [1:0][127:0]  desc_data;
-  logic [1:0][95:0]   tail_data;
+  logic [1:0][96:0]   tail_data;
   logic               dp_rst_in_be;
 
   sync_reset dp_reset_in_be (.clk(clk_be), .rst_in(control_rst), .rst_out(dp_rst_in_be));
 
   logic [1:0]         be_desc_valid, be_desc_ready, be_smp_valid, be_smp_ready, be_smp_late, be_smp_early;
   logic [1:0]         be_desc_empty, be_smp_empty, be_tail_valid, be_tail_ready, be_tail_empty;
-  logic [1:0][95:0]   be_tail;
+  logic [1:0][96:0]   be_tail;
   logic [1:0][127:0]  be_desc;
   logic [1:0][22:0]   be_smp_data;
 
@@ -446,7 +446,7 @@ module bf_top (
     // full flags long after the hop has passed its last word on.
     logic         desc_we_hop, tail_we_hop;
     logic [127:0] desc_data_hop;
-    logic [95:0]  tail_data_hop;
+    logic [96:0]  tail_data_hop;
 
     always_ff @(posedge clk_dp) begin
       desc_we_hop   <= desc_we[b] && !control_rst;
@@ -467,7 +467,7 @@ module bf_top (
     logic [2:0] tail_count;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    async_fifo #(.WIDTH(96), .DEPTH_LOG2(2)) tails (
+    async_fifo #(.WIDTH(97), .DEPTH_LOG2(2)) tails (
       .wclk(clk_dp), .wrst(control_rst), .wen(tail_we_hop), .wdata(tail_data_hop), .wfull(tail_full[b]),
       .wcount(tail_count),
       .rclk(clk_be), .rrst(beam_be_rst[b]), .ren(be_tail_ready[b]), .rdata(be_tail[b]), .rempty(be_tail_empty[b])

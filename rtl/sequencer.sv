@@ -97,7 +97,7 @@ module sequencer #(
   output logic [1:0][127:0] desc_data,
   input  logic [1:0]        desc_full,
   output logic [1:0]        tail_we,
-  output logic [1:0][95:0]  tail_data,
+  output logic [1:0][96:0]  tail_data,
   input  logic [1:0]        tail_full,
 
   // chip events
@@ -642,6 +642,13 @@ module sequencer #(
   assign fire_coming       = period_end && countdown && fire_time;
   assign shot_start_coming = period_end && shot_out && shot_fired && input_time;
 
+  // A stop drops a committed shot that has not fired. The cancel acts on the RUN that the register block
+  // holds, one cycle after it falls and a cycle before the stop's response, so no fire follows the response.
+  logic cancel;
+  logic cancelled;
+
+  assign cancel = !run && countdown && !fire_coming;
+
   always_comb
     for (int b = 0; b < 2; b++) begin
       beam_go[b]     = period_end && beam_state[b] == BEAM_ARMED && start_time[b];
@@ -786,6 +793,8 @@ module sequencer #(
           BEAM_ARMED:
             if (beam_go[b])
               beam_state[b] <= BEAM_LINE;
+            else if (cancel)
+              beam_state[b] <= BEAM_READY;
           BEAM_LINE:
             if (tail_coming[b])
               beam_state[b] <= BEAM_IDLE;
@@ -821,6 +830,18 @@ module sequencer #(
   shot_t       shot_now;
   logic [3:0]  lost_now;
   logic [1:0]  start_late;
+  logic        cancel_seen;
+  logic [1:0]  tail_now;
+
+  // A cancelled shot's tail goes out in the cycle after the cancel, for each beam already started, so that
+  // the back-end has it before the line's last sample and drops the line. That beam's line still runs to its
+  // end on the generators, and its tail time then passes without a second tail.
+  always_ff @(posedge clk)
+    cancel_seen <= cancel && !rst;
+
+  always_comb
+    for (int b = 0; b < 2; b++)
+      tail_now[b] = cancelled ? cancel_seen && beam_state[b] == BEAM_LINE : tail_coming[b];
 
   assign shot_now = cur;
   assign lost_now = cur_lost;
@@ -842,10 +863,10 @@ module sequencer #(
       end
       if (beam_go[b] ? !start_late[b] : fire && start_late[b])
         desc_data[b][127:64] <= {encoder_count[1], encoder_count[0]};
-      if (tail_coming[b]) begin
+      if (tail_now[b]) begin
         tail_we[b]   <= !tail_full[b] && !rst;
-        tail_data[b] <= {encoder_fire_count[1], encoder_fire_count[0], shot_now.number[26:0], beam_clamped[b],
-                         cur_lost};
+        tail_data[b] <= {cancelled, encoder_fire_count[1], encoder_fire_count[0], shot_now.number[26:0],
+                         beam_clamped[b], cur_lost};
       end
     end
   end
@@ -921,6 +942,7 @@ module sequencer #(
   logic [3:0] trigger_count;
   logic raw_take;
   logic law_waited;
+  logic law_wait_shot;
 
   assign trigger_count_zero = trigger_count == 4'd0;
   assign law_wait = run && running && next_valid && next_first && !full[next_group_half];
@@ -972,6 +994,8 @@ module sequencer #(
       request_half    <= 1'b0;
       host_pending    <= 1'b0;
       law_waited      <= 1'b0;
+      law_wait_shot   <= 1'b0;
+      cancelled       <= 1'b0;
       raw_take        <= 1'b0;
       beam_present    <= '0;
       beam_lead       <= '0;
@@ -1047,7 +1071,8 @@ module sequencer #(
           beam_present    <= {plan_c.mask, plan_c.mask};
           beam_lead       <= plan_lead;
           law_waited      <= 1'b0;
-          count_law_wait  <= plan_c.first && law_waited;
+          law_wait_shot   <= plan_c.first && law_waited;
+          cancelled       <= 1'b0;
           if (plan_c.first) begin
             group_length    <= plan_c.length;
             group_laws      <= plan_c.word[25:0];
@@ -1068,6 +1093,7 @@ module sequencer #(
           fire_gap            <= '0;
           gap_coming          <= 24'd1;
           host_pending        <= 1'b0;
+          count_law_wait      <= law_wait_shot;
           count_raw_requested <= cur.raw && raw_enable;
           count_raw_refused   <= cur.raw && raw_enable && raw_busy;
           count_raw_captured  <= cur.raw && raw_enable && !raw_busy;
@@ -1084,6 +1110,16 @@ module sequencer #(
         for (int b = 0; b < 2; b++)
           if (tail_coming[b])
             group_clamped[b] <= group_clamped[b] | beam_clamped[b];
+      end
+
+      // cancel
+      // The parity goes back to the last fired shot's, so the next shot's beams still take the records
+      // left by that shot as stale.
+      if (cancel) begin
+        shot_out    <= 1'b0;
+        cancelled   <= 1'b1;
+        pulser_code <= 1'b0;
+        shot_parity <= !shot_parity;
       end
 
       // stop: the last shot's beams are formed and no fill is under way

@@ -77,12 +77,12 @@ module tb_backend;
   // Tail records: one per whole shot, with the descriptor's encoder counts and shot number, so the
   // expected lines stay those of the descriptors
   logic        tail_wen = 1'b0;
-  logic [95:0] tail_wdata = '0;
+  logic [96:0] tail_wdata = '0;
   logic        tail_full, tail_empty, tail_valid, tail_ready;
   logic [2:0]  tail_unused_count;
-  logic [95:0] tail;
+  logic [96:0] tail;
 
-  async_fifo #(.WIDTH(96), .DEPTH_LOG2(2)) tail_fifo (
+  async_fifo #(.WIDTH(97), .DEPTH_LOG2(2)) tail_fifo (
     .wclk(dp_clk), .wrst(dp_rst), .wen(tail_wen), .wdata(tail_wdata), .wfull(tail_full), .wcount(tail_unused_count),
     .rclk(be_clk), .rrst(be_rst), .ren(tail_ready), .rdata(tail), .rempty(tail_empty)
   );
@@ -492,7 +492,7 @@ module tb_backend;
         end
         if (command == "D" && count == 2048) begin
           while (tail_full) @(posedge dp_clk);
-          tail_wdata <= {words[3], words[2], words[1][26:0], 5'd0};
+          tail_wdata <= {1'b0, words[3], words[2], words[1][26:0], 5'd0};
           tail_wen   <= 1'b1;
           @(posedge dp_clk);
           tail_wen   <= 1'b0;

@@ -51,7 +51,7 @@ module ooc_top (
   output logic [1:0][127:0] desc_data,
   input  logic [1:0]        desc_full,
   output logic [1:0]        tail_we,
-  output logic [1:0][95:0]  tail_data,
+  output logic [1:0][96:0]  tail_data,
   input  logic [1:0]        tail_full,
   output logic              event_we,
   output logic [47:0]       event_data,

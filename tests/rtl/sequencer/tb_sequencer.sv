@@ -122,7 +122,7 @@ module tb_sequencer;
   logic [3:0]        chip_ready;
   logic [1:0]        desc_we, tail_we;
   logic [1:0][127:0] desc_data;
-  logic [1:0][95:0]  tail_data;
+  logic [1:0][96:0]  tail_data;
   logic              event_we;
   logic [47:0]       event_data;
   logic              event_full = 1'b0;
@@ -788,7 +788,7 @@ module tb_sequencer;
       end
 
       if (tail_we[b]) begin
-        automatic logic [95:0] t = tail_data[b];
+        automatic logic [96:0] t = tail_data[b];
         automatic int n = tails[b];
         tails[b]++;
         if (n < 4096) begin
