@@ -232,6 +232,16 @@ module backend #(
   assign tail_cancelled = tail_match && state == TAIL && tail_held[96];
   assign line_cancel    = tail_cancelled && shot_used && shot_last;
 
+  // The marked tail is here long before the cancelled shot's first sample, which would follow its fire, so
+  // the gates are kept from that shot's samples and no alarm comes from a shot that never fired.
+  logic shot_cancelled;
+
+  always_ff @(posedge clk)
+    if (datapath_rst || take_desc)
+      shot_cancelled <= 1'b0;
+    else if (tail_match && tail_held[96])
+      shot_cancelled <= 1'b1;
+
   assign next_count   = held[0] ? 8'd1 : (group_count == 8'hFF ? group_count : group_count + 8'd1);
 
   // The correction depends only on N / 2^nshift, so N is shifted up until bit 7 is set and the
@@ -513,7 +523,7 @@ module backend #(
     .gate_width      (active_gate_width),
     .gate_threshold  (active_gate_threshold),
     .alarm_hold      (active_alarm_hold),
-    .env_valid       (env_valid),
+    .env_valid       (env_valid && !shot_cancelled),
     .env             (env),
     .env_index       (env_index),
     .env_late        (env_late),
