@@ -386,7 +386,8 @@ directions where data flows both ways. The routed check below compares every rou
      - pointer bits land within one period of the faster clock
    * - ``be`` to ``usb``
      - lines, alarm reports
-     - ``async_fifo`` (line queue and alarm queue)
+     - ``line_fifo`` (line queue and alarm queue), committed end under a toggle handshake, read pointer in
+       Gray code through ``sync_bit``
      - 10.0 ns
      - as above
    * - ``dp`` to ``usb``
@@ -657,7 +658,9 @@ it, so the crossing and the unit leave reset together.
 
 Every crossing takes both domains' resets, each through a ``sync_reset`` on its own side, so both halves stay in
 reset and report not ready until both domains are out of reset and each half has seen two of its own edges. This is
-how ``async_fifo`` and ``reg_cdc`` are built. No domain therefore waits for another to leave reset, and the order
+how ``async_fifo`` and ``reg_cdc`` are built. The line and alarm queues (``line_fifo``) take the ``be`` reset on
+their write side alone, where it stops writes and commits and drops the packet being written, and the committed
+end's handshake keeps running, so what is committed is still read out. A ``usb`` reset empties them. No domain therefore waits for another to leave reset, and the order
 in which the domains are released is free, apart from the capture domains, whose controller runs in ``dp``.
 
 At power-on the domains come out in this order:

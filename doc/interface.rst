@@ -1234,7 +1234,9 @@ and its write response is sent then. The timer source fires every max(``DP_PERIO
 encoder's count differs from its count at the previous fire (or at the run command) by at least STEP in
 either direction. The host source fires once for each ``DP_SHOT_COMMAND``. Whatever the source, a fire
 waits for the minimum period, for the group's laws and for the 1 us code setup. A trigger that comes while
-one is waiting is merged with it and counted. The stop fires no further shot. A group left open then gives
+one is waiting is merged with it and counted. The stop fires no further shot. A shot committed for its fire
+but not yet fired when RUN falls is cancelled, and a line that its beams had begun is dropped without a count
+or an alarm. A group left open then gives
 no line, and RUNNING falls once the last shot's beams are formed and no law fetch is under way, at most
 100 us after the stop's response. The first shot after the next run command starts a new group.
 
@@ -1517,7 +1519,8 @@ Each domain's reset is asserted asynchronously and released synchronously. The s
 its PLL's lock, the soft reset bits of ``USB_RESET_CONTROL``, and, for a capture domain, chip setup's
 bring-up. PLL A feeds ``dp`` and ``be``, so a loss of its lock resets both. No port accepts a transfer while
 the logic behind it is in reset, and the crossing between two domains reports not ready on both sides while
-either is in reset.
+either is in reset. The line and alarm queues are the exception: a ``be`` reset clears only what is not yet
+committed, and committed lines and alarm reports are still sent.
 
 .. list-table:: What one domain's reset alone does
    :header-rows: 1
@@ -1544,7 +1547,8 @@ either is in reset.
        and a raw shot that the DMA was draining is abandoned without taking a ring slot.
    * - ``be``
      - every ``alarm`` pin low, LED 3 dark.
-     - Both beams' registers return to reset, and their alarm queues and uncommitted lines are cleared.
+     - Both beams' registers return to reset, and their lines and alarm reports not yet committed are
+       cleared. Committed ones are sent whole, a packet already begun included.
        The sequencer keeps firing, and beam samples meet a crossing that is not ready and are discarded.
        Each beam starts again at the next group start after the reset.
    * - ``sd``

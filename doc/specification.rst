@@ -883,11 +883,13 @@ about 70 rows apart. Each queue's read port therefore reaches the transmitter th
 are both in ``usb`` and exchange only registers, two stages each way. The source end pops the queue while the free
 space that the reader end returns exceeds the words it popped in the last round trip, and the reader end keeps 16
 words behind a read port with the queue's own timing. Each end also registers what arrives from the hops before
-any logic uses it. The round trip is 2 x 2 + 5 = 9 cycles, so 16 words keep one word a cycle flowing. The transmitter pads the rest of a packet when its queue runs empty in the middle, which is
-right after a reset and wrong otherwise. The link never runs empty inside a packet: a word that was not the last
-visible one in the queue when it was popped has its successor visible in the next cycle, and the flow control
-never holds it back. A reset of either side travels with the words, the reader end drops what was ahead of it, and
-the source end waits until the free space it sees was sent after the reader emptied.
+any logic uses it. The round trip is 2 x 2 + 5 = 9 cycles, so 16 words keep one word a cycle flowing. The link
+never runs empty inside a packet: a word that was not the last visible one in the queue when it was popped has its
+successor visible in the next cycle, and the flow control never holds it back. A ``be`` reset stops the queue's
+writes and commits and drops only the packet being written, while the committed end and its handshake keep
+running, so every committed line and report is still sent whole. A ``usb`` reset empties the queue and travels
+with the words through the link, the reader end drops what was ahead of it, and the source end waits until the
+free space it sees was sent after the reader emptied.
 
 Ordering of host packets
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1521,7 +1523,8 @@ Resets
 Each domain has an asynchronously asserted and synchronously released reset, from power-on with PLL lock, from its
 soft reset register, and for the capture domains from chip setup. Every crossing is held in reset by either side's
 reset and reports not ready on both sides from the moment either reset asserts until both are released and each half
-has seen two of its own clock edges. No port accepts a transfer while the logic behind it is in reset. A register
+has seen two of its own clock edges. The line and alarm queues are the exception: their writing side's reset drops
+only the packet being written, and what is committed is still read out. No port accepts a transfer while the logic behind it is in reset. A register
 access to a domain in reset completes at once with status 1. An access that reaches the ``usb`` side before it has
 seen the domain ready also completes with status 1. The write that releases the reset is answered only after that,
 so an access sent behind it is served. The registers of a domain return to their reset values.
@@ -1555,8 +1558,8 @@ its reset value.
    * - ``be``
      - Accumulators, gain settings, gates, drop counters and alarm holds are cleared, and the alarm pins go low.
      - ``dp`` goes on firing and its beam samples are discarded while the crossing is not ready. Lines resume
-       at the first group start after the reset, and the shot numbers in the headers show the gap. A line packet
-       already begun in ``usb`` completes.
+       at the first group start after the reset, and the shot numbers in the headers show the gap. Lines and
+       alarm reports already committed are sent whole, a packet already begun included.
    * - ``sd``
      - The controller runs PRECHARGE ALL, eight refreshes and the mode register (the 200 us wait only after
        configuration), in about 2.4 us, inside the 2.56 ms of refresh slack, so the laws survive. The raw ring pointers restart and

@@ -110,7 +110,6 @@ Open (see Known issues):
 | Design rules the units now rely on | the focus beam's `start` must not come before `loaded` (the sequencer waits for it); the back-end assumes sample indices 0 to 2047 without gaps within a line, no compression change while a line is open and no status-counter source firing more than twice in six cycles; the sequencer assumes a run command never coincides with a fire; the decoders' record sweep after a dp reset relies on the sequencer committing no shot in the 2,112 periods after it. Each holds for the image as built and is stated in the unit's run record |
 | Alarm latency budget | measured 1,133 to 1,734 ns without LATE in the full set at aff7c6c, under the 2 us limit, but the decoder writes two periods later and the slice adds three periods against the Design specification's budget, so the allowance for the smallest active delay is to be derived again from the measured chain |
 | Review rows still open | raw drops under sustained host load are shown by `top_long_host_pause` (21 raw shots dropped and counted with the ring full), but no case reads a full ring back out, which would take about 85 ms more of simulated time (`doc/design_review.rst`, row 27) |
-| Line cut by a be reset | a be reset while a line packet is on the bus empties the line queue and the transmitter pads the packet with zero words, so the host gets the line at full length with no flag, while the Interface specification says a line cut by a reset is dropped and counted (`top_reset_inside_packets`) |
 | Refresh pause | the SDRAM model's refresh-rate rule stops a run 193 us into a 300 us sd reset, so in the model that rule, not the 2.56 ms of slack, bounds a pause (`make top-retention-selftest`) |
 | Netlist apod_valid disagreement | `make netlist-smoke` at aff7c6c fails: every line of the CI case is bit-exact to the model, but the testbench's check that all 32 slices' apod_valid agree (added after the netlist test was written) finds slices 2 to 6 at 0 while slice 0 is at 1, at 1,094.775 us, on the rising and on the falling edge of dp. The RTL runs of every case pass the same check. Not analysed |
 | Events dropped at power-on | the chips' power-on rejoin events meet the usb domain still in reset and are dropped and counted as the Interface specification says, so `DP_EVENTS_DROPPED` reads 4 after a power-on and `make top-long` fails its rule that every drop counter reads zero (`runs/top_long.rst`) |
