@@ -16,7 +16,7 @@ module tb_top;
   // Memory sizes, the same as in tests/top/scenario.py
   localparam int PATTERN_SAMPLES = 2176;
   localparam int MAX_PATTERNS    = 64;
-  localparam int MAX_RUNS        = 8;
+  localparam int MAX_RUNS        = 12;
   localparam int MAX_SHOTS       = 2048;
   localparam int MAX_LAW_FILES   = 64;
   localparam int LAW_WORDS       = 1024;
@@ -528,6 +528,13 @@ module tb_top;
     endcase
   endtask
 
+  // Word 2 of a line packet carries the beam, so a wait can pick one beam's line
+  function automatic bit packet_begun(input int kind, input int words, input int beam);
+    if (packet_words.size() == 0 || packet_words.size() < words || packet_words[0][7:0] != kind[7:0])
+      return 1'b0;
+    return beam < 0 || (packet_words.size() >= 3 && int'(packet_words[2][0]) == beam);
+  endfunction
+
   // Host requests
 
   int requests_sent = 0;
@@ -672,14 +679,27 @@ module tb_top;
         end
         "WAIT_PACKET": begin
           realtime limit;
-          void'($sscanf(line, "%s %d %h %d %d", keyword, seq, a0, a1, a2));
+          a3 = -1;
+          void'($sscanf(line, "%s %d %h %d %d %d", keyword, seq, a0, a1, a2, a3));
           limit = $realtime + a2 * US;
-          while (!(packet_words.size() >= a1 && packet_words[0][7:0] == a0[7:0]) && $realtime < limit)
+          while (!packet_begun(a0, a1, a3) && $realtime < limit)
             #(10.0 * NS);
-          if (packet_words.size() >= a1 && packet_words[0][7:0] == a0[7:0])
+          if (packet_begun(a0, a1, a3))
             mark("PACKET", seq, $sformatf("%02x %0d", a0[7:0], packet_words.size()));
           else
             error(seq, $sformatf("no packet of type %02x with %0d words in after %0d us", a0[7:0], a1, a2));
+        end
+        "WAIT_ANSWERED": begin
+          realtime limit;
+          void'($sscanf(line, "%s %d %d %d", keyword, seq, a0, a1));
+          limit = $realtime + a1 * US;
+          while (responses_received < requests_sent && $realtime < limit) #(1.0 * NS);
+          if (responses_received < requests_sent)
+            error(seq, $sformatf("%0d of %0d responses after %0d us", responses_received, requests_sent, a1));
+          else begin
+            mark("ANSWERED", seq, $sformatf("%0d", a0));
+            #(a0 * NS);
+          end
         end
         "WAIT_SAMPLE": begin
           realtime limit;

@@ -27,7 +27,7 @@ BUILD_DIR = ROOT / "build" / "top"
 # Sizes of the testbench memories (sim/tb_top.sv has the same numbers)
 PATTERN_SAMPLES = 2176
 MAX_PATTERNS = 64
-MAX_RUNS = 8
+MAX_RUNS = 12
 MAX_SHOTS = 2048
 MAX_LAW_FILES = 64
 NOISE_REALIZATIONS = 16
@@ -47,7 +47,7 @@ DOMAIN_BITS = {"dp": 1 << 0, "be": 1 << 1, "sd": 1 << 2, "usb": 1 << 8,
                **{f"cap{n}": 1 << (4 + n) for n in range(NUM_CHIPS)}}
 
 # Board packets that a reset can be forced into
-PACKET_KINDS = {"line": packets.LINE, "raw": packets.RAW}
+PACKET_KINDS = {"line": packets.LINE, "raw": packets.RAW, "alarm": packets.ALARM_REPORT}
 
 # Registers that a domain reset leaves alone
 RAM_REGISTERS = (reg.DP_SHOT_TABLE, reg.DP_CHIP_IMAGE)
@@ -689,9 +689,27 @@ class Builder:
 
     def op_stop(self, step):
         p = self.program
-        p.write(int(reg.DP_CONTROL), reg.DP_CONTROL_TRIGGER_SOURCE.put(self.trigger))
+        seq = p.write(int(reg.DP_CONTROL), reg.DP_CONTROL_TRIGGER_SOURCE.put(self.trigger))
         p.command("WAIT_US", STOP_SETTLE_US)
         p.poll(int(reg.DP_STATUS), reg.DP_STATUS_RUNNING.mask, 0, 400, note="sequencer stopped")
+        return seq
+
+    def op_shot_then_stop(self, step):
+        """A host-triggered run, one shot command once the first group's laws are in, and the stop a given time
+        after the command's response. Whether the shot fires before the stop's response is free, so the run
+        may end without a fire."""
+        if self.trigger != reg.TRIGGER_HOST:
+            raise CaseError("shot_then_stop needs the host trigger source")
+        p = self.program
+        self.op_run({"plan": 2})
+        p.runs[-1]["fires_optional"] = True
+        p.command("WAIT_US", int(step.get("laws_us", 30)))
+        command = p.write(int(reg.DP_SHOT_COMMAND), 1)
+        spacing = int(step["spacing_ns"])
+        p.command("WAIT_ANSWERED", spacing, RESPONSE_TIMEOUT_US)
+        stop = self.op_stop({})
+        p.__dict__.setdefault("stops", []).append({"run": p.run, "command": command, "stop": stop,
+                                                   "spacing_ns": spacing})
 
     def shot_timeout(self, count):
         return int(count * max(self.period, self.minimum_period) * 0.025 * 1.5 + FIRE_SLACK_US)
@@ -771,6 +789,28 @@ class Builder:
         address = register_address(step["register"], int(step.get("beam", 0)), int(step.get("index", 0)))
         self.program.write(address, int(step["value"]), statuses=tuple(step.get("statuses", [reg.STATUS_OK])))
 
+    def op_fields(self, step):
+        """Bits that no field covers must read as 0 and writes must ignore them. Each listed register is read,
+        then every pattern is written and read back under the field mask (or as "expect" gives, for a W1C
+        register), and the restore value written last."""
+        p = self.program
+        for item in step["registers"]:
+            mask = int(item["mask"], 16)
+            for beam in item.get("beams", [0]):
+                for index in item.get("indices", [0]):
+                    address = register_address(item["register"], int(beam), int(index))
+                    name = item["register"] + (f" beam {beam}" if "beams" in item else "") + \
+                        (f" index {index}" if "indices" in item else "")
+                    p.read(address, expect=(0, ~mask & 0xFFFFFFFF), note=f"{name}, bits outside {mask:08x} read 0")
+                    for n, pattern in enumerate(item.get("writes", [])):
+                        data = int(pattern, 16)
+                        value = int(item["expect"][n], 16) if "expect" in item else data & mask
+                        p.write(address, data, note=f"{name} written {data:08x}")
+                        p.read(address, expect=(value, 0xFFFFFFFF),
+                               note=f"{name} written {data:08x}, fields {mask:08x}")
+                    if "restore" in item:
+                        p.write(address, int(item["restore"]), note=f"{name} restored")
+
     def op_status_request(self, step):
         seq = self.program.write(int(reg.USB_STATUS_REQUEST), 1)
         self.program.requests[seq]["status_packet"] = True
@@ -827,13 +867,16 @@ class Builder:
         probe = RESET_PROBES.get(domain)
         control = int(reg.USB_RESET_CONTROL)
 
-        # A reset forced inside a board packet is requested once the packet has begun on the bus
+        # A reset forced inside a board packet is requested once the packet has begun on the bus. An alarm
+        # report is over long before a write reaches the board, so the host stops taking board words first.
         inside = step.get("inside")
         if inside is not None:
             if inside not in PACKET_KINDS or domain == "usb":
                 raise CaseError(f"reset of {domain} inside a {inside} packet")
             p.command("WAIT_PACKET", f"{PACKET_KINDS[inside]:02x}", int(step.get("words", 64)),
-                      int(step.get("timeout_us", RAW_TIMEOUT_US)))
+                      int(step.get("timeout_us", RAW_TIMEOUT_US)), int(step.get("beam", -1)))
+            if step.get("stall_us"):
+                p.command("STALL", int(step["stall_us"]))
 
         if domain == "usb":
             seq = p.write(control, DOMAIN_BITS["usb"])
@@ -852,7 +895,10 @@ class Builder:
             p.write(probe[0], 1, statuses=(reg.STATUS_IN_RESET,))
         if "upload" in step:
             self.op_upload({"laws": [int(step["upload"]["law"])], "status": int(step["upload"]["status"])})
-        p.command("WAIT_US", hold)
+        if step.get("release") == "response":
+            p.command("WAIT_RESPONSES", RESPONSE_TIMEOUT_US)
+        else:
+            p.command("WAIT_US", hold)
         release = p.write(control, 0)
         if not domain.startswith("cap"):
             p.image.reset(domain)
@@ -975,6 +1021,7 @@ class Builder:
             "resets": program.resets,
             "settings_changes": program.settings_changes,
             "counters": program.counters,
+            "stops": getattr(program, "stops", []),
             "baseline": getattr(program, "baseline", {}),
             "raw_left": getattr(program, "raw_left", False),
             "chip_enable": self.chip_enable,
