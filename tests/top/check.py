@@ -37,6 +37,9 @@ DISTURBED_AFTER = 300 * US
 TRAILING_PACKETS = 300 * US
 EVENT_DELAY = 2000 * US
 HOLD_TOLERANCE = (-50 * NS, 150 * NS)
+COMMITTED_AFTER = 100 * US
+COMMITTED_MARGIN = 1 * US
+COMMITTED_WINDOW = 1000 * US
 ALARM_SEARCH = (5 * US, 20 * US)
 WORDS_SHOWN = 8
 
@@ -214,6 +217,9 @@ def check_responses(report, scenario, record, timeline):
         if request.kind == "H":
             wanted = request.value
         label = f"request {request.seq} ({request.kind} {request.address:04x})"
+        note = scenario.requests.get(request.seq, {}).get("note")
+        if note:
+            label += f" [{note}]"
         if packet.TYPE != wanted:
             report.miss("response", label, f"type expected {wanted:#04x} got {packet.TYPE:#04x}")
             continue
@@ -238,7 +244,7 @@ def check_responses(report, scenario, record, timeline):
 
 # Resets forced inside a board packet
 
-PACKET_KINDS = {"line": packets.LINE, "raw": packets.RAW}
+PACKET_KINDS = {"line": packets.LINE, "raw": packets.RAW, "alarm": packets.ALARM_REPORT}
 
 
 def check_resets_inside(report, scenario, record, timeline):
@@ -289,14 +295,18 @@ def note_reset_spans(report, record):
                             f"({(mark.time - start) / US:.1f} us)")
 
 
-def padded_line(expected, words, skip):
-    """First word of the zero padding when words are the expected line up to there and zeros after it."""
-    if len(expected) != len(words):
-        return None
-    differ = [i for i in range(len(words)) if i not in skip and int(expected[i]) != int(words[i])]
-    if not differ or any(int(w) != 0 for w in words[differ[0]:]):
-        return None
-    return differ[0]
+def reset_assertions(scenario, record, timeline, domain):
+    """Time at which each soft reset of a domain asserted inside the FPGA."""
+    asserted = sorted(m.time for m in record.marks if m.keyword == "RESET_ASSERTED" and m.args and m.args[0] == domain)
+    times = []
+    for item in scenario.values["resets"]:
+        sent = timeline.sent.get(item["seq"])
+        if item["domain"] != domain or sent is None:
+            continue
+        later = [t for t in asserted if t >= sent]
+        if later:
+            times.append(later[0])
+    return times
 
 
 # Chip events against the injected faults
@@ -671,18 +681,11 @@ def check_lines(report, scenario, record, timeline, model, summary):
                     int(expected[k][i]) != int(words[i]) for i in range(len(words)) if i not in skip):
                 matched = k
                 break
-        # The transmitter pads a packet whose queue a reset emptied on the bus
-        if matched is None and id(item) in timeline.reset_packets:
+        # A line already on the bus when a reset asserts must still complete with its own words
+        if id(item) in timeline.reset_packets:
             domain, when = timeline.reset_packets[id(item)]
-            for k in candidates:
-                cut = padded_line(expected[k], words, skip) if k in expected else None
-                if cut is not None:
-                    matched = k
-                    summary["padded"].append((run, packet.beam, packet.shot, cut, len(words)))
-                    report.note(f"{label}: the {domain} reset at {when / US:.3f} us emptied its queue, the words "
-                                f"before word {cut} equal the model and the {len(words) - cut} words from it are "
-                                f"zero padding")
-                    break
+            report.note(f"{label}: on the bus when the {domain} reset asserted at {when / US:.3f} us, "
+                        + ("every word equals the model" if matched is not None else "compared below"))
         if matched is None:
             k = candidates[-1] if candidates else max(expected)
             compare_words(report, label + f" (settings state {k})", expected[k], words, skip)
@@ -725,6 +728,27 @@ def check_lines(report, scenario, record, timeline, model, summary):
         for shot in trailing:
             if shot in fires and inside(loose, fires[shot].edge):
                 summary["excused"][beam] += 1
+
+    # A be reset clears only uncommitted lines. A beam's line with a given law is complete a fixed time after
+    # its last fire, and no later than the earliest start on the bus seen for such a line, so every line that
+    # was complete by then before the reset must arrive.
+    complete = {}
+    for beam, items in delivered.items():
+        for shot, _, packet, _, item in items:
+            if shot in fires:
+                key = (beam, packet.law_index)
+                complete[key] = min(complete.get(key, math.inf), item.start - fires[shot].edge)
+    resets = reset_assertions(scenario, record, timeline, "be")
+    for (beam, shot), options in sorted(model.lines.items()):
+        fire = fires.get(shot)
+        if fire is None or any(d[0] == shot for d in delivered[beam]):
+            continue
+        law_index = int(next(iter(options.values()))[reg.LINE_WORD_LAW])
+        done = fire.edge + complete.get((beam, law_index), COMMITTED_AFTER)
+        after = [t for t in resets if done + COMMITTED_MARGIN < t <= fire.edge + COMMITTED_WINDOW]
+        if after:
+            report.miss("line", f"run {run} beam {beam} shot {shot}", f"complete by {done / US:.3f} us, before "
+                        f"the be reset at {after[0] / US:.3f} us, but never delivered")
     return delivered
 
 
@@ -826,6 +850,7 @@ def check_alarms(report, scenario, record, timeline, model, delivered, summary, 
     fires = {f.shot: f for f in model.shots}
     chip_length = scenario.runs[run]["chip_length"]
     loose = disturbed_windows(scenario, timeline, ("be", "dp", "usb"))
+    be_resets = reset_assertions(scenario, record, timeline, "be")
     matched_state = {}
     for beam, items in delivered.items():
         for shot, _, _, state, _ in items:
@@ -836,6 +861,10 @@ def check_alarms(report, scenario, record, timeline, model, delivered, summary, 
         if item.packet is not None and item.packet.TYPE == packets.ALARM_REPORT and \
                 timeline.packet_run.get(id(item)) == run:
             got[(item.packet.beam, item.packet.shot)].append((item.packet, item.start))
+            if id(item) in timeline.reset_packets:
+                domain, when = timeline.reset_packets[id(item)]
+                report.note(f"run {run} beam {item.packet.beam} shot {item.packet.shot} alarm report: on the bus "
+                            f"when the {domain} reset asserted at {when / US:.3f} us, compared below")
 
     edges = defaultdict(list)
     for pin, level, time in record.alarms:
@@ -921,12 +950,15 @@ def check_alarms(report, scenario, record, timeline, model, delivered, summary, 
             elif latency > ALARM_LIMIT and not alarm.late:
                 report.miss("alarm pin", label, f"gate {alarm.gate} latency {latency / NS:.0f} ns above the "
                             f"specification's {ALARM_LIMIT / NS:.0f} ns")
-            check_hold(report, scenario, edges[pin], edge, label, alarm.gate, beam)
+            check_hold(report, scenario, edges[pin], edge, label, alarm.gate, beam, be_resets)
 
 
-def check_hold(report, scenario, pin_edges, rise, label, gate, beam):
+def check_hold(report, scenario, pin_edges, rise, label, gate, beam, be_resets=()):
     falls = [t for t, level in pin_edges if level == 0 and t > rise]
     if not falls:
+        return
+    # A be reset takes the alarm pins low at once
+    if any(rise <= t <= falls[0] for t in be_resets):
         return
     rises = [t for t, level in pin_edges if level == 1 and rise < t < falls[0]]
     if rises:
@@ -942,6 +974,29 @@ def check_spurious_edges(report, scenario, record, timeline, used_edges):
     for pin, level, time in record.alarms:
         if level == 1 and (pin, time) not in used_edges and not inside(loose, time):
             report.miss("alarm pin", f"pin {pin} rose at {time / US:.3f} us with no alarm of the model")
+
+
+# Stops against a shot command
+
+def check_stops(report, scenario, record, timeline):
+    """The stop fires no further shot, so pulser_trig must not rise after the first word of the stop's write
+    response is on the bus, whatever the spacing between the shot command and the stop."""
+    for item in scenario.values.get("stops", []):
+        label = f"{item['spacing_ns']} ns after the shot command's response (run {item['run']})"
+        answered = timeline.answered.get(item["stop"])
+        if answered is None or timeline.answered.get(item["command"]) is None:
+            report.miss("stop", label, "a response is missing")
+            continue
+        rises = sorted(f.trig for f in record.fires if f.run == item["run"])
+        late = [t for t in rises if t > answered]
+        if late:
+            report.miss("stop", label, f"pulser_trig rose {(late[0] - answered) / NS:.0f} ns after the first word "
+                        f"of the stop's write response")
+        elif rises:
+            report.note(f"stop {label}: the shot fired {(answered - rises[-1]) / NS:.0f} ns before the stop's "
+                        "response")
+        else:
+            report.note(f"stop {label}: no shot fired")
 
 
 # Raw captures
@@ -1190,7 +1245,7 @@ def check(folder, quiet=False):
 
     summary = {"lines": 0, "carry": [(0, False), (0, False)], "dropped": [0, 0], "missing": [0, 0], "trailing": [0, 0], "expected": [0, 0],
                "excused": [0, 0], "settings": set(), "reports": 0, "reports_missing": 0, "latencies": [],
-               "raw_samples": 0, "raw_shots": 0, "losses": [0] * NUM_CHIPS, "padded": []}
+               "raw_samples": 0, "raw_shots": 0, "losses": [0] * NUM_CHIPS}
     for runs in events.values():
         for _, event in runs:
             if event.event == packets.EVENT_LOST:
@@ -1208,7 +1263,7 @@ def check(folder, quiet=False):
             continue
         before = [(t, e) for t, e in all_events if t < start]
         model = model_run(report, scenario, record, timeline, run, events.get(run, []), present_masks(before, mask))
-        if model is None:
+        if model is None and not scenario.runs[run].get("fires_optional"):
             report.miss("run", f"run {run} fired no shot")
         models.append(model)
     assign_runs(record, timeline, models)
@@ -1221,6 +1276,7 @@ def check(folder, quiet=False):
         check_alarms(report, scenario, record, timeline, model, delivered, summary, used_edges)
         model.encoder_offsets.note()
     check_spurious_edges(report, scenario, record, timeline, used_edges)
+    check_stops(report, scenario, record, timeline)
     check_raw(report, scenario, record, timeline, models, summary)
     counters = check_totals(report, scenario, record, timeline, summary)
     check_expectations(report, scenario, record, timeline, models, delivered_all, summary, counters)
