@@ -223,12 +223,14 @@ it does neither. A covering test reads open until it exists, and names the inten
        the host loses its framing.
      - medium
      - A line packet starts only once the line is committed, and a raw packet only once its 2,048 samples are in
-       the crossing buffer, so a started packet always completes.
-     - top-level case ``top_reset_inside_packets`` passes (``make top-full`` at commit 2650b10). A ``be`` reset
-       asserts 6.1 us into a line packet and an ``sd`` reset 0.8 us into a raw packet, and both packets keep
-       their stated length (2,068 and 2,054 words), so the host stays in step. The raw packet arrives whole and
-       equal to the channel samples, and the rest of its raw shot is not sent. The line's words before word
-       612 equal the model, and the other 1,456 are the transmitter's zero padding, which no header flag marks
+       the crossing buffer. A ``be`` reset drops only the line or report being written and leaves the committed
+       ones in their queues, so a started packet always completes with its own words.
+     - top-level cases ``top_reset_inside_packets`` and ``top_be_reset_register_line`` pass (``make top-full`` at
+       commit 903fa20, clean clone). A ``be`` reset asserts inside a line packet (at word 590, and at word 600
+       through ``USB_RESET_CONTROL``) and inside an alarm report, and an ``sd`` reset inside a raw packet. Every
+       packet keeps its stated length and every word equals the model, and a line committed before the reset
+       is still delivered. The raw packet arrives whole and equal to the channel samples, and the rest of its
+       raw shot is not sent. ``host-test`` checks the same on the host link alone
    * - 26
      - The line header carries gate results that are known only after the last point, which a queue written
        header first cannot hold.
