@@ -16,7 +16,7 @@ module tb_top;
   // Memory sizes, the same as in tests/top/scenario.py
   localparam int PATTERN_SAMPLES = 2176;
   localparam int MAX_PATTERNS    = 64;
-  localparam int MAX_RUNS        = 12;
+  localparam int MAX_RUNS        = 16;
   localparam int MAX_SHOTS       = 2048;
   localparam int MAX_LAW_FILES   = 64;
   localparam int LAW_WORDS       = 1024;
@@ -418,6 +418,20 @@ module tb_top;
   always @(negedge dut.be_rst) mark("RESET_RELEASED", 0, "be");
   always @(negedge dut.sd_rst) mark("RESET_RELEASED", 0, "sd");
   always @(negedge dut.usb_rst) mark("RESET_RELEASED", 0, "usb");
+
+  // Read-only probes of the sequencer's commits, beam starts and RUN, so that the checker can place each stop
+  // against them. beam_start is high for one sample period.
+  logic [1:0] beam_start_before = 2'b00;
+  logic       run_before = 1'b0;
+
+  always @(posedge dut.clk_dp) begin
+    if (dut.shot_sequencer.commit === 1'b1) mark("COMMIT", 0, "");
+    if (dut.shot_sequencer.run !== 1'b1 && run_before === 1'b1) mark("RUN_LOW", 0, "");
+    run_before = dut.shot_sequencer.run;
+    for (int b = 0; b < 2; b++)
+      if (dut.beam_start[b] === 1'b1 && beam_start_before[b] !== 1'b1) mark("BEAM_START", 0, $sformatf("%0d", b));
+    beam_start_before = dut.beam_start;
+  end
 
   // Bridge, with the usb clock from the testbench so that it can run off frequency. The bridge checks the
   // turnaround against the FPGA's own data enable.

@@ -926,8 +926,17 @@ def check_alarms(report, scenario, record, timeline, model, delivered, summary, 
             pin = 2 * beam + alarm.gate
             newest = newest_contributing_sample(scenario, model, shot, beam, alarm.crossing, present, lost,
                                                 chip_length)
+            # A crossing on a beam sample that no input sample reaches (inside the delay, or under a lead beyond
+            # it) still raises its pin, so its edge is taken here without a latency
             if newest is None:
-                report.note(f"{label} gate {alarm.gate}: no contributing sample, latency not measured")
+                near = [t for t, level in edges[pin] if level == 1 and (pin, t) not in used_edges
+                        and fire.edge - BACKEND_LEAD <= t <= fire.edge + SHOT_SPAN]
+                if near:
+                    used_edges.add((pin, near[0]))
+                    report.note(f"{label} gate {alarm.gate}: no contributing sample, pin rose "
+                                f"{(near[0] - fire.edge) / US:.3f} us after the fire, latency not measured")
+                else:
+                    report.note(f"{label} gate {alarm.gate}: no contributing sample and no rising edge near the fire")
                 continue
             sample, chip = newest
             reference = fire.edge + (sample + CHIP_PIPELINE) * SAMPLE_PS + fire.delays[chip]
@@ -980,23 +989,61 @@ def check_spurious_edges(report, scenario, record, timeline, used_edges):
 
 def check_stops(report, scenario, record, timeline):
     """The stop fires no further shot, so pulser_trig must not rise after the first word of the stop's write
-    response is on the bus, whatever the spacing between the shot command and the stop."""
+    response is on the bus, whatever the spacing between the shot command and the stop. The testbench's probes
+    of the sequencer show when the commanded shot was committed, when each of its beams started and when RUN
+    fell, so each spacing is printed against them."""
+    commits = [m.time for m in record.marks if m.keyword == "COMMIT"]
+    run_lows = [m.time for m in record.marks if m.keyword == "RUN_LOW"]
+    starts = [(m.time, int(m.args[0])) for m in record.marks if m.keyword == "BEAM_START" and m.args]
     for item in scenario.values.get("stops", []):
-        label = f"{item['spacing_ns']} ns after the shot command's response (run {item['run']})"
+        shot = item.get("shot", 0)
+        code = "AB"[scenario.runs[item["run"]]["plan"][shot]["code"]]
+        label = f"{item['spacing_ns']} ns after the shot command's response (run {item['run']} shot {shot}, {code})"
+        sent = timeline.sent.get(item["command"])
+        commanded = timeline.answered.get(item["command"])
         answered = timeline.answered.get(item["stop"])
-        if answered is None or timeline.answered.get(item["command"]) is None:
+        if answered is None or commanded is None or sent is None:
             report.miss("stop", label, "a response is missing")
             continue
-        rises = sorted(f.trig for f in record.fires if f.run == item["run"])
+        rises = sorted(f.trig for f in record.fires if f.run == item["run"] and f.trig > sent)
         late = [t for t in rises if t > answered]
         if late:
             report.miss("stop", label, f"pulser_trig rose {(late[0] - answered) / NS:.0f} ns after the first word "
                         f"of the stop's write response")
+
+        entry = scenario.table[scenario.runs[item["run"]]["plan"][shot]["entry"]]
+        laws = scenario.slot_laws(item["run"])
+        mask = scenario.values.get("chip_enable", 0xF)
+        leads = ", ".join(f"beam {b} {int(laws[entry.laws[b]].lead[mask])}" if entry.laws[b] in laws else
+                          f"beam {b} none" for b in range(2))
+        committed = [t for t in commits if sent <= t <= answered]
+        fell = [t for t in run_lows if sent <= t <= answered]
+        if not fell:
+            report.miss("stop", label, "the sequencer's RUN did not fall before the stop's response")
+            continue
+        if not committed:
+            if scenario.expect.get("stops_committed"):
+                report.miss("stop", label, "no shot was committed before the stop's response, the case needs one")
+            else:
+                report.note(f"stop {label}: no shot was committed before the stop's response")
+            continue
+        commit, low = committed[-1], fell[-1]
+        begun = []
+        for beam in range(2):
+            times = [t for t, b in starts if b == beam and commit <= t]
+            if times and times[0] <= low:
+                begun.append(f"beam {beam} started {(times[0] - commit) / US:.3f} us after it")
+            else:
+                begun.append(f"beam {beam} not started")
+        if rises and not late:
+            outcome = f"the shot fired {(answered - rises[-1]) / NS:.0f} ns before the stop's response"
         elif rises:
-            report.note(f"stop {label}: the shot fired {(answered - rises[-1]) / NS:.0f} ns before the stop's "
-                        "response")
+            outcome = "the shot fired after the stop's response"
         else:
-            report.note(f"stop {label}: no shot fired")
+            outcome = "no shot fired"
+        report.note(f"stop {label}: leads {leads}; committed {(commit - commanded) / US:+.3f} us from the command's "
+                    f"response, RUN fell {(low - commit) / US:.3f} us after the commit, {', '.join(begun)} before RUN "
+                    f"fell; {outcome}")
 
 
 # Raw captures
@@ -1267,6 +1314,11 @@ def check(folder, quiet=False):
             report.miss("run", f"run {run} fired no shot")
         models.append(model)
     assign_runs(record, timeline, models)
+    for item in record.packets:
+        run = timeline.packet_run.get(id(item))
+        if run is not None and run < len(models) and models[run] is None:
+            kind = "line" if item.packet.TYPE == packets.LINE else "alarm report"
+            report.miss(kind, f"run {run} beam {item.packet.beam} shot {item.packet.shot}", "in a run that fired no shot")
     for model in models:
         if model is None:
             continue

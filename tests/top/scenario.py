@@ -27,7 +27,7 @@ BUILD_DIR = ROOT / "build" / "top"
 # Sizes of the testbench memories (sim/tb_top.sv has the same numbers)
 PATTERN_SAMPLES = 2176
 MAX_PATTERNS = 64
-MAX_RUNS = 12
+MAX_RUNS = 16
 MAX_SHOTS = 2048
 MAX_LAW_FILES = 64
 NOISE_REALIZATIONS = 16
@@ -697,19 +697,25 @@ class Builder:
     def op_shot_then_stop(self, step):
         """A host-triggered run, one shot command once the first group's laws are in, and the stop a given time
         after the command's response. Whether the shot fires before the stop's response is free, so the run
-        may end without a fire."""
+        may end without a fire. With "shots" set, that many shots are fired first, each followed by a wait of
+        "settle_us" so that the next commit is not held back by the minimum period."""
         if self.trigger != reg.TRIGGER_HOST:
             raise CaseError("shot_then_stop needs the host trigger source")
         p = self.program
-        self.op_run({"plan": 2})
+        fired = int(step.get("shots", 0))
+        self.op_run({"plan": 2 + fired})
         p.runs[-1]["fires_optional"] = True
         p.command("WAIT_US", int(step.get("laws_us", 30)))
+        for shot in range(fired):
+            p.write(int(reg.DP_SHOT_COMMAND), 1)
+            p.command("WAIT_SHOTS", shot + 1, self.shot_timeout(1))
+            p.command("WAIT_US", int(step.get("settle_us", 100)))
         command = p.write(int(reg.DP_SHOT_COMMAND), 1)
         spacing = int(step["spacing_ns"])
         p.command("WAIT_ANSWERED", spacing, RESPONSE_TIMEOUT_US)
         stop = self.op_stop({})
         p.__dict__.setdefault("stops", []).append({"run": p.run, "command": command, "stop": stop,
-                                                   "spacing_ns": spacing})
+                                                   "spacing_ns": spacing, "shot": fired})
 
     def shot_timeout(self, count):
         return int(count * max(self.period, self.minimum_period) * 0.025 * 1.5 + FIRE_SLACK_US)
