@@ -870,10 +870,16 @@ def check_alarms(report, scenario, record, timeline, model, delivered, summary, 
     for pin, level, time in record.alarms:
         edges[pin].append((time, level))
 
+    start = timeline.run_marks.get(run, 0)
+    run_low = min((m.time for m in record.marks if m.keyword == "RUN_LOW" and m.time > start), default=None)
+
     keys = set(got) | set(model.alarms)
     for key in sorted(keys):
         beam, shot = key
         fire = fires.get(shot)
+        if fire is None and got.get(key):
+            check_cancelled_alarms(report, scenario, run, beam, shot, got[key], edges, run_low, used_edges)
+            continue
         options = model.alarms.get(key, {})
         state = matched_state.get(key)
         if state is None:
@@ -976,6 +982,30 @@ def check_hold(report, scenario, pin_edges, rise, label, gate, beam, be_resets=(
     width = falls[0] - rise
     if not any(max(1, h) * US + HOLD_TOLERANCE[0] <= width <= max(1, h) * US + HOLD_TOLERANCE[1] for h in holds):
         report.miss("alarm pin", label, f"gate {gate} high for {width / NS:.0f} ns, hold settings {sorted(holds)} us")
+
+
+def check_cancelled_alarms(report, scenario, run, beam, shot, reports, edges, run_low, used_edges):
+    """A shot that a stop cancelled gives no alarm after RUN falls. Before its fire a beam reads only zeros, so a
+    crossing there needs a gate LEVEL of 0 and lies on the first sample of the window, and its alarm, raised
+    before the stop, stays given."""
+    label = f"run {run} beam {beam} shot {shot} (cancelled)"
+    for alarm, _ in reports:
+        gate = alarm.gate
+        level_zero = any(change["beams"][beam]["gates"][gate]["threshold"] == 0 and
+                         change["beams"][beam]["gates"][gate]["start"] == alarm.crossing
+                         for change in scenario.values["settings_changes"])
+        pin = 2 * beam + gate
+        rises = [time for time, level in edges[pin] if level == 1 and (pin, time) not in used_edges]
+        before = [time for time in rises if run_low is not None and time <= run_low]
+        if not level_zero:
+            report.miss("alarm report", label, f"gate {gate} crossing {alarm.crossing} from a shot that never fired")
+        elif not before:
+            report.miss("alarm report", label, f"gate {gate} crossing {alarm.crossing} without a pin edge before "
+                        "RUN fell")
+        else:
+            used_edges.add((pin, before[-1]))
+            report.note(f"{label} gate {gate}: crossing {alarm.crossing} at LEVEL 0 before the fire, pin {pin} rose "
+                        f"{(run_low - before[-1]) / US:.3f} us before RUN fell")
 
 
 def check_spurious_edges(report, scenario, record, timeline, used_edges):
