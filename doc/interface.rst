@@ -1236,7 +1236,9 @@ either direction. The host source fires once for each ``DP_SHOT_COMMAND``. Whate
 waits for the minimum period, for the group's laws and for the 1 us code setup. A trigger that comes while
 one is waiting is merged with it and counted. The stop fires no further shot. A shot committed for its fire
 but not yet fired when RUN falls is cancelled, and a line that its beams had begun is dropped without a count
-or an alarm. A group left open then gives
+and gives no alarm after the stop. Before its fire a beam that a large lead has started reads only zeros, so
+only a gate whose LEVEL is 0 can cross there, on the first sample of its window, and such an alarm raised before
+the stop stays given. A group left open then gives
 no line, and RUNNING falls once the last shot's beams are formed and no law fetch is under way, at most
 100 us after the stop's response. The first shot after the next run command starts a new group.
 
