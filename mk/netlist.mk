@@ -61,7 +61,8 @@ $(NETLIST_DIR)/bf_top.v: $(FULL_DIR)/bf_top.json sim/netlist_io.v mk/netlist.mk
 # register wrappers, whose names the project's primitive models already take
 $(NETLIST_SIM): $(NETLIST_DIR)/bf_top.v $(NETLIST_MODELS) mk/netlist.mk
 	verilator --binary --timing --timescale 1ps/1fs --threads 1 --build-jobs $(NETLIST_JOBS) -MAKEFLAGS OPT_FAST=-O1 \
-	  -Wno-fatal -Wno-lint -Wno-style +define+NO_INCLUDES '+define+TB_FPGA_DRIVE=$(NETLIST_DRIVE)' --top-module tb_top \
+	  -Wno-fatal -Wno-lint -Wno-style +define+NO_INCLUDES +define+TB_NETLIST '+define+TB_FPGA_DRIVE=$(NETLIST_DRIVE)' \
+	  --top-module tb_top \
 	  -Mdir $(NETLIST_DIR)/obj -o Vtb_top $(NETLIST_MODELS) $(NETLIST_DIR)/bf_top.v
 
 netlist-sim: $(NETLIST_SIM)

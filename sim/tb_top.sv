@@ -274,6 +274,7 @@ module tb_top;
   // The beam sum takes channel 0's apod_valid for all 32 products, so every slice's must agree with it
   int apod_disagreements = 0;
 
+`ifndef TB_NETLIST
   always @(posedge dut.clk_dp)
     for (int c = 1; c < 32; c++)
       if (dut.apod_valid[c] !== dut.apod_valid[0]) begin
@@ -281,6 +282,37 @@ module tb_top;
         if (apod_disagreements <= 5)
           error(0, $sformatf("slice %0d apod_valid %b, slice 0 %b", c, dut.apod_valid[c], dut.apod_valid[0]));
       end
+`else
+  // In the netlist, apod_valid and its delay chain exist only in slice 0, because nothing reads them in the
+  // other slices, and the names of the removed ones are tied to x. We compare instead what each slice's chain
+  // is made from: rd_valid, the phase copy and the slice reset, which the netlist keeps with their RTL meaning.
+  logic [CHANNELS-1:0][1:0] slice_rd_valid;
+  logic [CHANNELS-1:0][2:0] slice_phase;
+  logic [CHANNELS-1:0]      slice_rst;
+
+`define TB_SLICE_NETS(c) \
+  assign slice_rd_valid[c] = dut.\g_slice[``c``].slice.rd_valid ; \
+  assign slice_phase[c]    = dut.\g_slice[``c``].slice.phase_late ; \
+  assign slice_rst[c]      = dut.\g_slice[``c``].slice_rst ;
+
+  `TB_SLICE_NETS(0)  `TB_SLICE_NETS(1)  `TB_SLICE_NETS(2)  `TB_SLICE_NETS(3)
+  `TB_SLICE_NETS(4)  `TB_SLICE_NETS(5)  `TB_SLICE_NETS(6)  `TB_SLICE_NETS(7)
+  `TB_SLICE_NETS(8)  `TB_SLICE_NETS(9)  `TB_SLICE_NETS(10) `TB_SLICE_NETS(11)
+  `TB_SLICE_NETS(12) `TB_SLICE_NETS(13) `TB_SLICE_NETS(14) `TB_SLICE_NETS(15)
+  `TB_SLICE_NETS(16) `TB_SLICE_NETS(17) `TB_SLICE_NETS(18) `TB_SLICE_NETS(19)
+  `TB_SLICE_NETS(20) `TB_SLICE_NETS(21) `TB_SLICE_NETS(22) `TB_SLICE_NETS(23)
+  `TB_SLICE_NETS(24) `TB_SLICE_NETS(25) `TB_SLICE_NETS(26) `TB_SLICE_NETS(27)
+  `TB_SLICE_NETS(28) `TB_SLICE_NETS(29) `TB_SLICE_NETS(30) `TB_SLICE_NETS(31)
+
+  always @(posedge dut.clk_dp)
+    for (int c = 1; c < 32; c++)
+      if ({slice_rd_valid[c], slice_phase[c], slice_rst[c]} !== {slice_rd_valid[0], slice_phase[0], slice_rst[0]}) begin
+        apod_disagreements++;
+        if (apod_disagreements <= 5)
+          error(0, $sformatf("slice %0d rd_valid %b phase %b reset %b, slice 0 %b %b %b", c, slice_rd_valid[c],
+                             slice_phase[c], slice_rst[c], slice_rd_valid[0], slice_phase[0], slice_rst[0]));
+      end
+`endif
 
   // Shots: each rise of pulser_trig is a fire, and its samples go to the chips edge by edge
 
