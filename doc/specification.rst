@@ -568,7 +568,9 @@ slices take their beam's valid from copies of one register and clear their valid
 marked valid therefore holds only products marked valid, and ``be`` takes sums only while they are valid. The sum
 testbench compares every valid sum with the exact sum of the inputs one latency earlier while the inputs of invalid
 cycles are random, and the top-level testbench checks in every ``dp`` cycle that all 32 slices' ``apod_valid``
-agree.
+agree. Synthesis keeps ``apod_valid`` only in slice 0, since nothing reads it in the others, so on the netlist the
+testbench compares what each slice's valid pipeline is made from (its ``rd_valid``, phase copy and reset) with
+slice 0's.
 
 Shot timing
 -----------

@@ -116,7 +116,7 @@ Open (see Known issues):
 | Alarm latency budget | measured 1,133 to 1,734 ns without LATE in the full set at aff7c6c, under the 2 us limit, but the decoder writes two periods later and the slice adds three periods against the Design specification's budget, so the allowance for the smallest active delay is to be derived again from the measured chain |
 | Review rows still open | raw drops under sustained host load are shown by `top_long_host_pause` (21 raw shots dropped and counted with the ring full), but no case reads a full ring back out, which would take about 85 ms more of simulated time (`doc/design_review.rst`, row 27) |
 | Refresh pause | the SDRAM model's refresh-rate rule stops a run 193 us into a 300 us sd reset, so in the model that rule, not the 2.56 ms of slack, bounds a pause (`make top-retention-selftest`) |
-| Netlist apod_valid disagreement | `make netlist-smoke` at aff7c6c fails: every line of the CI case is bit-exact to the model, but the testbench's check that all 32 slices' apod_valid agree (added after the netlist test was written) finds slices 2 to 6 at 0 while slice 0 is at 1, at 1,094.775 us, on the rising and on the falling edge of dp. The RTL runs of every case pass the same check. Not analysed |
+| Netlist smoke test at the release RTL | `make netlist-smoke` failed at aff7c6c and 903fa20 on the slices' apod_valid agreement with every line bit-exact. The cause is the check, not the netlist: synthesis removes apod_valid and its pipeline in slices 1 to 31, which nothing reads, and the flattened port reads x there. On the netlist the testbench now compares each slice's rd_valid, phase copy and reset with slice 0's, and a planted reset on slice 5's rd_valid fails it (run on a copy of the 903fa20 netlist) |
 | Events dropped at power-on | the chips' power-on rejoin events meet the usb domain still in reset and are dropped and counted as the Interface specification says, so `DP_EVENTS_DROPPED` reads 4 after a power-on and `make top-long` fails its rule that every drop counter reads zero (`runs/top_long.rst`) |
 | Raw bank drain time | without read-back a raw bank drains in 0.805 ms with groups of two and 0.872 ms with groups of one, against the Design specification's 0.79 ms (one traced drain each, top-level testbench at b55c11d with a trace of the SDRAM commands). The DMA's 16-word drain FIFO also counts the six raw bank reads in flight, so the raw bank read port stops 2 cycles in every 18 and drain bursts go out at 16 words per 18 cycles, about 78 us per bank that the budget has no term for; refresh, row opens and law fetches stay within their budgets. With read-back, bursts of it come in between drain bursts as well, against the DMA's stated priority, and drains took 0.75 to 0.87 ms; at 400 raw shots/s nothing is refused, and in the host-pause case one drain took about 1.27 ms and a raw shot 1 ms later was refused (`runs/top_long.rst`) |
 | Sequencer mutants out of date | `make sequencer-mutants` (outside CI) at 6d06478 catches every planted bug it can plant, but three rows (`second_host_command`, `read_waits_for_stop`, `table_write_while_running`) no longer find their text in the dp register block since its restructure, so the target fails with 3 not run |
