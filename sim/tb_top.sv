@@ -452,7 +452,9 @@ module tb_top;
   always @(negedge dut.usb_rst) mark("RESET_RELEASED", 0, "usb");
 
   // Read-only probes of the sequencer's commits, beam starts and RUN, so that the checker can place each stop
-  // against them. beam_start is high for one sample period.
+  // against them. beam_start is high for one sample period. The flattened netlist has no sequencer scope, and
+  // its smoke case has no stop, so the netlist build leaves them out.
+`ifndef TB_NETLIST
   logic [1:0] beam_start_before = 2'b00;
   logic       run_before = 1'b0;
 
@@ -464,6 +466,7 @@ module tb_top;
       if (dut.beam_start[b] === 1'b1 && beam_start_before[b] !== 1'b1) mark("BEAM_START", 0, $sformatf("%0d", b));
     beam_start_before = dut.beam_start;
   end
+`endif
 
   // Bridge, with the usb clock from the testbench so that it can run off frequency. The bridge checks the
   // turnaround against the FPGA's own data enable.
