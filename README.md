@@ -52,10 +52,11 @@ every stage depends on the content of its inputs, so a fresh checkout rebuilds e
 Figures below come from the runs named with them. The RTL of the current release attempt is that of commit
 d409f07, which mends a be reset that cut the line on the bus, a stop that let a committed shot fire and a reserved
 shot table bit that was stored. The twelfth full-size run was made from a clean clone of d409f07, and the full
-top-level set, coverage, the four-state run, the netlist smoke test and the full-length runs from a clean clone of
-903fa20, whose RTL is the same. Later commits add the case `top_stop_large_lead` with its checker rule (run on the
-same RTL, not in a clean clone), documents and run records. Release 1.0 is not declared: no seed of the twelfth
-run routed, and `make top-long` and `make netlist-smoke` fail (see Open).
+top-level set, coverage, the four-state run and the full-length runs from a clean clone of 903fa20, whose RTL is
+the same. Later commits add the case `top_stop_large_lead` with its checker rule (run on the same RTL, not in a
+clean clone), the netlist form of the slice check (the netlist smoke test passes from a clean clone of f7c0dec),
+documents and run records. Release 1.0 is not declared: no seed of the twelfth run routed, and `make top-long`
+fails (see Open).
 
 Met so far:
 
@@ -67,7 +68,7 @@ Met so far:
 | Alarm latency from the last contributing sample at the pins | 1,133 to 1,734 ns without LATE over 15 cases, limit 2 us (`make top-full` at 903fa20) |
 | Full-length runs at full size (`make top-long` at 903fa20, clean clone, 60 and 76 minutes) | 111.4 ms of scan: 10,000.0 lines/s and 400.0 raw shots/s, every line and raw shot bit-exact, SDRAM 944.6 Mb/s (419.9 written, 524.7 read), bridge 752.5 Mb/s; 151.4 ms with the host pausing: lines dropped whole and counted (561 and 562), 21 raw shots dropped and counted with the ring full (`runs/top_long.rst`) |
 | Line coverage of the RTL by the top-level set | 96.29% (4,132 of 4,291 lines) at 903fa20 over 30 cases, clean clone, target 90%; 96.17% at 080f1cc, where the lines not covered are listed with their reasons in `runs/coverage.rst` (`make top-coverage`) |
-| Netlist smoke test | the CI case on the synthesized netlist of the whole image passed at cc380ca, every line bit-exact to the model (`make netlist-smoke`, 26 to 33 minutes); at aff7c6c and 903fa20 every line is again bit-exact but the target fails (Known issues) |
+| Netlist smoke test | the CI case on the synthesized netlist of the whole image passes at f7c0dec (clean clone, RTL of d409f07): 14 lines bit-exact to the model, 16 alarm reports, one raw shot, and every slice's valid pipeline inputs equal to slice 0's (`make netlist-smoke`, 536 s of simulation after an 11-minute build) |
 | Four-state run in Icarus | no x or z on any of the 24 outputs after reset, 1,073,915 port checks, at 903fa20 (`make fourstate`, clean clone) |
 | Top-level CI case (`make top-test`) | stalls, bad packets, a chip loss and rejoin, resets of be, sd, dp and usb, drifting chip phase: every line bit-exact |
 | Clock frequencies of the image | every clock that nextpnr derives from the image's own clock block (PLLs A to D) equals its required frequency in `flow/clocks.txt` within 0.05%, and copies with a wrong divider in PLL A or PLL D fail the check and the gate (`make clock-block-test clock-divider-test`, CI); the twelfth run's four placements timed exactly the listed clocks |
@@ -101,8 +102,7 @@ Open (see Known issues):
   clock watch, and seeds of the eighth run on handover words arriving up to 3.68 ns against 3.0 ns; the release
   run's boxes for both were not routed.
 - `make top-long` fails at 903fa20: `DP_EVENTS_DROPPED` reads 4 after a power-on, while every line and raw shot
-  is bit-exact; `make netlist-smoke` fails at 903fa20 on the slices' apod_valid agreement with every line
-  bit-exact (Known issues).
+  is bit-exact (Known issues).
 
 ## Known issues
 
@@ -116,7 +116,6 @@ Open (see Known issues):
 | Alarm latency budget | measured 1,133 to 1,734 ns without LATE in the full set at aff7c6c, under the 2 us limit, but the decoder writes two periods later and the slice adds three periods against the Design specification's budget, so the allowance for the smallest active delay is to be derived again from the measured chain |
 | Review rows still open | raw drops under sustained host load are shown by `top_long_host_pause` (21 raw shots dropped and counted with the ring full), but no case reads a full ring back out, which would take about 85 ms more of simulated time (`doc/design_review.rst`, row 27) |
 | Refresh pause | the SDRAM model's refresh-rate rule stops a run 193 us into a 300 us sd reset, so in the model that rule, not the 2.56 ms of slack, bounds a pause (`make top-retention-selftest`) |
-| Netlist smoke test at the release RTL | `make netlist-smoke` failed at aff7c6c and 903fa20 on the slices' apod_valid agreement with every line bit-exact. The cause is the check, not the netlist: synthesis removes apod_valid and its pipeline in slices 1 to 31, which nothing reads, and the flattened port reads x there. On the netlist the testbench now compares each slice's rd_valid, phase copy and reset with slice 0's, and a planted reset on slice 5's rd_valid fails it (run on a copy of the 903fa20 netlist) |
 | Events dropped at power-on | the chips' power-on rejoin events meet the usb domain still in reset and are dropped and counted as the Interface specification says, so `DP_EVENTS_DROPPED` reads 4 after a power-on and `make top-long` fails its rule that every drop counter reads zero (`runs/top_long.rst`) |
 | Raw bank drain time | without read-back a raw bank drains in 0.805 ms with groups of two and 0.872 ms with groups of one, against the Design specification's 0.79 ms (one traced drain each, top-level testbench at b55c11d with a trace of the SDRAM commands). The DMA's 16-word drain FIFO also counts the six raw bank reads in flight, so the raw bank read port stops 2 cycles in every 18 and drain bursts go out at 16 words per 18 cycles, about 78 us per bank that the budget has no term for; refresh, row opens and law fetches stay within their budgets. With read-back, bursts of it come in between drain bursts as well, against the DMA's stated priority, and drains took 0.75 to 0.87 ms; at 400 raw shots/s nothing is refused, and in the host-pause case one drain took about 1.27 ms and a raw shot 1 ms later was refused (`runs/top_long.rst`) |
 | Sequencer mutants out of date | `make sequencer-mutants` (outside CI) at 6d06478 catches every planted bug it can plant, but three rows (`second_host_command`, `read_waits_for_stop`, `table_write_while_running`) no longer find their text in the dp register block since its restructure, so the target fails with 3 not run |
