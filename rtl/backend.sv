@@ -226,20 +226,23 @@ module backend #(
   // A shot that a stop cancelled after its beam had started comes with a marked tail, sent at the cancel and
   // so held here before the shot's last sample. We drop its line as a reset would, but count no drop,
   // because its group was left open and gives no line.
+  logic tail_marked;
   logic tail_cancelled;
   logic line_cancel;
 
-  assign tail_cancelled = tail_match && state == TAIL && tail_held[96];
+  assign tail_marked    = tail_match && tail_held[96];
+  assign tail_cancelled = tail_marked && state == TAIL;
   assign line_cancel    = tail_cancelled && shot_used && shot_last;
 
-  // The marked tail is here long before the cancelled shot's first sample, which would follow its fire, so
-  // the gates are kept from that shot's samples and no alarm comes from a shot that never fired.
+  // The marked tail comes a few cycles after the cancel, and from then on the gates are kept from that shot's
+  // samples, so no alarm follows the stop. A beam started by a large lead may have crossed before, on the zeros
+  // of its first samples, only at a LEVEL of 0.
   logic shot_cancelled;
 
   always_ff @(posedge clk)
     if (datapath_rst || take_desc)
       shot_cancelled <= 1'b0;
-    else if (tail_match && tail_held[96])
+    else if (tail_marked)
       shot_cancelled <= 1'b1;
 
   assign next_count   = held[0] ? 8'd1 : (group_count == 8'hFF ? group_count : group_count + 8'd1);
