@@ -796,25 +796,29 @@ Output order
 ~~~~~~~~~~~~
 
 Board packets are never interleaved: once a packet's word 0 is on the bus, its other words follow before
-any other packet starts. Of the packets that are ready when the bus comes free, the first in this order goes
-next:
+any other packet starts. The next packet is chosen as the last word of the packet before it enters the 16-word
+transmit buffer, and of the packets that are ready then, the first in this order goes next:
 
 1. responses, in request order
 2. alarm reports
 3. chip events
 4. status
-5. lines
+5. lines, the two beams in turn
 6. raw packets
 
-Lines of one beam go in shot order, and lines of the two beams are in no fixed order relative to each other,
-so the checker pairs them by beam and shot number. Raw packets go in slot order. A ready packet waits for
-the rest of the packet being sent and for the ready packets ahead of it. For an alarm report, with the
-host taking every word, that is at most 2,068 + 16 x 6 + 31 x 11 = 2,505 words, or about 50 us when input
-bursts take half of the bus. Up to 16 responses can wait
-(``RESPONSE_QUEUE_DEPTH``), besides those already in the 16-word transmit buffer. While 16 wait, the board
-reads host words only into its 16-word receive buffer and the packet being decoded. Alarm reports have their
-own queue, which holds 16 reports per beam and up to two more on their way to the bridge, and a report that
-finds it full is counted in ``BE_REPORTS_DROPPED``.
+Lines of one beam go in shot order. When both beams have a line ready, the line of the beam that did not send the
+last line goes first, and after a ``usb`` reset beam 0 goes first. A line is ready only once it is complete, so
+where one beam's lines are complete before the other's, the two beams are in no fixed order relative to each
+other, and the checker pairs them by beam and shot number. For example, with the host holding off board words
+while three groups complete, the lines then go out as beam 0, beam 1, beam 0, beam 1, beam 0, beam 1 when the last
+line sent before the hold was from beam 1, and never as three lines of one beam followed by three of the other.
+Raw packets go in slot order. A ready packet waits for the rest of the packet being sent and for the ready packets
+ahead of it. For an alarm report, with the host taking every word, that is at most 2,068 + 16 x 6 + 31 x 11 =
+2,505 words, or about 50 us when input bursts take half of the bus. Up to 16 responses can wait
+(``RESPONSE_QUEUE_DEPTH``), besides those already in the 16-word transmit buffer. While 16 wait, the board reads
+host words only into its 16-word receive buffer and the packet being decoded. Alarm reports have their own queue,
+which holds 16 reports per beam and up to two more on their way to the bridge, and a report that finds it full is
+counted in ``BE_REPORTS_DROPPED``.
 
 A line takes space in its beam's line FIFO at its first sample. When the FIFO cannot hold a whole line, the
 line is dropped whole, counted in ``BE_LINES_DROPPED``, and added to word 12 of that beam's next line. A
