@@ -611,6 +611,71 @@ module tb_host;
   end
 
   // ---------------------------------------------------------------------------------------------
+  // Line order between the beams, at the transmitter's queue ports
+
+  // A line's choice comes no earlier than the last queue read of the packets before it, nor before its
+  // own queue shows a line. The other beam counts as waiting only when its flag was low TURN_MARGIN
+  // cycles before that, because the transmitter may register the flags before it chooses. The last beam
+  // starts as 1 after a usb reset, which gives beam 0 the turn.
+  localparam int TURN_MARGIN = 4;
+
+  int usb_cycle = 0;
+  int last_read = -1;
+  int last_beam = 1;
+  int ready_since [2] = '{-1, -1};
+  int line_reads [2] = '{0, 0};
+  int packet_words [2] = '{0, 0};
+  int line_choices = 0;
+  int both_ready = 0;
+
+  always @(posedge clk) begin
+    usb_cycle++;
+    if (rst) begin
+      last_read    = -1;
+      last_beam    = 1;
+      ready_since  = '{-1, -1};
+      line_reads   = '{0, 0};
+      packet_words = '{0, 0};
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        // length word, one cycle after its read
+        if (line_reads[b] == 2 && packet_words[b] == 0)
+          packet_words[b] = 2 + int'(line_rd_data[b]);
+
+        if (line_rd_en[b] && !line_rd_empty[b]) begin
+          if (line_reads[b] == 0) begin
+            automatic int earliest = last_read > ready_since[b] ? last_read : ready_since[b];
+            automatic bit waiting  = ready_since[1-b] >= 0 && ready_since[1-b] + TURN_MARGIN <= earliest;
+            line_choices++;
+            if (waiting)
+              both_ready++;
+            if (waiting && b == last_beam)
+              miss($sformatf("line order: beam %0d went first while a line of beam %0d had waited %0d cycles",
+                             b, 1 - b, earliest - ready_since[1-b]));
+            last_beam = b;
+          end
+          line_reads[b]++;
+        end
+
+        if (packet_words[b] != 0 && line_reads[b] == packet_words[b]) begin
+          line_reads[b]   = 0;
+          packet_words[b] = 0;
+        end
+      end
+
+      if ((line_rd_en & ~line_rd_empty) != '0 || (alarm_rd_en & ~alarm_rd_empty) != '0
+          || (raw_rd_en && !raw_rd_empty) || event_rd_en)
+        last_read = usb_cycle;
+
+      for (int b = 0; b < 2; b++)
+        if (line_rd_empty[b])
+          ready_since[b] = -1;
+        else if (ready_since[b] < 0)
+          ready_since[b] = usb_cycle;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
   // Helpers
 
   task automatic wait_usb(input int cycles);
@@ -1141,7 +1206,7 @@ module tb_host;
   // in between whose responses must overtake the queued packets
   task automatic case_streams();
     int lines_total, raws_total, alarms_total, events_total, reads;
-    int words_before, edges_before, stalled_before;
+    int words_before, edges_before, stalled_before, choices_before, both_before;
     realtime start, elapsed;
     begin_case("lines, raw, alarm reports and chip events under back-pressure, responses first");
     lines_total  = 24;
@@ -1165,6 +1230,8 @@ module tb_host;
     words_before   = host.bridge.board_taken;
     edges_before   = host.bridge.edges;
     stalled_before = host.bridge.stalled_edges;
+    choices_before = line_choices;
+    both_before    = both_ready;
     host.bridge.stall_random(2, 2, 60);
     reads = 0;
     while (received[0] + received[1] < 2 * lines_total || received[5] < raws_total
@@ -1208,6 +1275,10 @@ module tb_host;
                words, elapsed / 1us, 100.0 * real'(edges - open) / real'(edges),
                16.0 * real'(words) / (elapsed / 1us), real'(words) / real'(open), reads);
     end
+    $display("streams: %0d line choices, %0d with both beams waiting", line_choices - choices_before,
+             both_ready - both_before);
+    if (both_ready - both_before < 8)
+      miss("streams: fewer than 8 line choices had both beams waiting");
     foreach (expected_source[i])
       miss($sformatf("%s packet not received", source_names[expected_source[i]]));
     drain_responses("streams");
