@@ -1380,6 +1380,54 @@ module tb_host;
     drain_responses("usb reset");
   endtask
 
+  // Lines of both beams wait behind a raw packet after a usb reset. The last line before the reset is
+  // beam 0's, so beam 0 goes first only if the reset gave it the turn.
+  task automatic case_lines_after_usb_reset();
+    int both_before, received_before;
+    int waited = 0;
+    begin_case("lines of both beams after a usb soft reset, beam 0 first");
+    received_before = received[0];
+    to_write[0].push_back(line_packet(0, 2004));
+    while (received[0] == received_before && waited < 20000) begin
+      wait_usb(1);
+      waited++;
+    end
+    if (received[0] == received_before)
+      miss("line before the usb reset not received");
+
+    check_write(16'h0003, 32'h100, 3'd0, "usb soft reset");
+    wait (rst);
+    wait (!rst);
+    host.resync();
+    wait_us(2);
+
+    // hold the raw packet on the bus while both beams commit their lines
+    host.bridge.stall_for(1ms);
+    to_write[5].push_back(raw_packet(20));
+    wait (raw_rd_en);
+    for (int n = 0; n < 10; n += 5) begin
+      to_write[0].push_back(line_packet(0, 2009 + n));
+      to_write[1].push_back(line_packet(1, 2104 + n));
+    end
+    while (expected.size() < 5)
+      wait_usb(1);
+    wait_usb(20);
+    both_before = both_ready;
+    host.bridge.stall_for(0);
+
+    waited = 0;
+    while (expected.size() != 0 && waited < 20000) begin
+      wait_usb(1);
+      waited++;
+    end
+    if (expected.size() != 0)
+      miss($sformatf("%0d board packets not received after the usb reset", expected.size()));
+    $display("lines after the usb reset: %0d line choices with both beams waiting", both_ready - both_before);
+    if (both_ready - both_before < 3)
+      miss("lines after the usb reset: fewer than 3 line choices had both beams waiting");
+    drain_responses("lines after a usb reset");
+  endtask
+
   // An upload cut by a usb reset (PLL C losing lock) leaves its slot torn like one cut by an sd reset
   task automatic case_upload_cut_by_usb_reset();
     logic [15:0] law [1024];
@@ -1496,6 +1544,7 @@ module tb_host;
     expected_file = 0;
     case_be_reset_mid_line();
     case_usb_reset();
+    case_lines_after_usb_reset();
     case_upload_cut_by_usb_reset();
     case_torn_slots();
 
