@@ -846,7 +846,8 @@ Host link
 ---------
 
 The bridge is a 245-style synchronous FIFO interface, 16 bits at 100 MHz, shared by both directions, with a peak of
-1.6 Gb/s. Board packets go out in the order responses, alarm reports, status, lines (the two beams in turn) and raw data.
+1.6 Gb/s. Board packets go out in the order responses, alarm reports, chip events, status, lines (the two beams in
+turn) and raw data.
 
 .. list-table:: Host link traffic at 10,000 shots/s in pairs with 400 raw shots/s
    :header-rows: 1
