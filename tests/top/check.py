@@ -2,6 +2,7 @@
 """Check what sim/tb_top.sv recorded for one case against the bit-exact model, and print every miss."""
 
 import argparse
+import bisect
 import json
 import math
 import sys
@@ -42,6 +43,9 @@ COMMITTED_MARGIN = 1 * US
 COMMITTED_WINDOW = 1000 * US
 ALARM_SEARCH = (5 * US, 20 * US)
 WORDS_SHOWN = 8
+USB_PERIOD = 10 * NS
+TURN_WORDS = 32
+TURN_MARGIN = 1 * US
 
 # Model results by their inputs, so settings states with equal values and repeated checks run the model once
 MODEL_CACHE = {}
@@ -752,6 +756,117 @@ def check_lines(report, scenario, record, timeline, model, summary):
     return delivered
 
 
+# Line order between the beams
+
+def bridge_period(folder):
+    """Shortest bridge clock period the testbench ran, from its USBCLK commands (in fs), or its default."""
+    periods = [int(fields[2]) / 1000 for fields in read_lines(Path(folder) / "commands.txt") if fields[0] == "USBCLK"]
+    return min(periods, default=USB_PERIOD)
+
+
+def check_line_turns(report, record, timeline, models, period):
+    """When both beams have a line ready, the line of the beam that did not send the last one goes first, and
+    beam 0 after a usb reset. The next packet is chosen as the last word of the packet before it enters the
+    transmit buffer, so the choice of a packet comes no earlier than the bus time of the word TURN_WORDS
+    before its word 0."""
+    fires = {m.run: {f.shot: f.edge for f in m.shots} for m in models if m is not None}
+    usb_resets = sorted(m.time for m in record.marks if m.keyword == "RESET_ASSERTED" and m.args and
+                        m.args[0] == "usb")
+
+    # Stream position of each packet
+    first_words = []
+    total = 0
+    for item in record.packets:
+        first_words.append(total)
+        total += len(item.words)
+
+    # Line packets, cut ones included
+    lines = []
+    for n, item in enumerate(record.packets):
+        words = item.words
+        if len(words) <= reg.LINE_WORD_FLAGS or words[0] & 0xFF != packets.LINE or item.kind == "S":
+            continue
+        if item.kind == "P" and (item.packet is None or item.packet.TYPE != packets.LINE):
+            continue
+        lines.append((n, item, reg.LINE_FLAGS_BEAM.get(words[reg.LINE_WORD_FLAGS])))
+
+    # A line is complete a fixed time after its last fire for one run, beam, law and chip state, because the
+    # lead and so the line's place after the fire follow the chip-present mask. The earliest start on the bus
+    # of such a line bounds that time.
+    def key_of(item):
+        packet = item.packet
+        if packet is None or item.kind != "P":
+            return None, None
+        run = timeline.packet_run.get(id(item))
+        edge = fires.get(run, {}).get(packet.shot)
+        if edge is None:
+            return None, None
+        return (run, packet.beam, packet.law_index, packet.present_mask, packet.lost_mask, packet.rejoined_mask,
+                packet.chips_changed, packet.chip_lost, packet.late), edge
+
+    complete = {}
+    for _, item, _ in lines:
+        key, edge = key_of(item)
+        if key is not None:
+            complete[key] = min(complete.get(key, math.inf), item.start - edge)
+    done = []
+    for _, item, _ in lines:
+        key, edge = key_of(item)
+        done.append(math.inf if key is None else edge + complete[key])
+
+    judged = both = skipped = 0
+    last = None
+    for position, (n, item, beam) in enumerate(lines):
+        previous, last = last, (item, beam)
+        if item.packet is None:
+            continue
+        since = previous[0].start if previous else -math.inf
+
+        # A usb reset this close to either start may have met the transmitter before or after it, so the turn
+        # is left open
+        near = [t for t in usb_resets if abs(t - item.start) <= TURN_MARGIN or abs(t - since) <= TURN_MARGIN]
+        if near:
+            skipped += 1
+            continue
+        reset = [t for t in usb_resets if since < t < item.start]
+        preferred = 0 if reset or previous is None else 1 - previous[1]
+
+        # The word TURN_WORDS before word 0 has left the 16-word buffer and the bridge interface's few output
+        # registers, and the k-th word of a packet is on the bus no earlier than k bridge clock periods after
+        # its start
+        target = first_words[n] - TURN_WORDS
+        if target < 0:
+            continue
+        holder = bisect.bisect_right(first_words, target) - 1
+        choice = record.packets[holder].start + (target - first_words[holder]) * period
+
+        # A usb reset empties the line queues, so no line sent after the next one was waiting at this choice
+        following = [t for t in usb_resets if t > item.start]
+        until = following[0] if following else math.inf
+        ready = [math.inf, math.inf]
+        waiting = [None, None]
+        for later in range(position + 1, len(lines)):
+            _, other, other_beam = lines[later]
+            if other.start >= until:
+                break
+            if done[later] < ready[other_beam]:
+                ready[other_beam], waiting[other_beam] = done[later], other
+        judged += 1
+        if ready[1 - beam] + TURN_MARGIN >= choice:
+            continue
+        both += 1
+        if beam != preferred:
+            packet, rival = item.packet, waiting[preferred].packet
+            why = (f"the usb reset at {reset[-1] / US:.3f} us" if reset else "power-on" if previous is None else
+                   f"a beam {previous[1]} line from {since / US:.3f} us")
+            report.miss("line turn", f"run {timeline.packet_run.get(id(item))} beam {beam} shot {packet.shot}",
+                        f"sent from {item.start / US:.3f} us after {why}, though beam {preferred} shot {rival.shot} "
+                        f"was complete by {ready[preferred] / US:.3f} us and the choice came no earlier than "
+                        f"{choice / US:.3f} us")
+    report.note(f"line turns judged for {judged} line packets, {both} of them chosen while both beams had a complete "
+                f"line waiting, {skipped} left open next to a usb reset")
+
+
 # Sidelobes of reflector lines
 
 def sidelobe_figures(scenario, run, packet):
@@ -1281,6 +1396,7 @@ def check(folder, quiet=False):
     report = Report(scenario.name)
     try:
         record = read_recording(folder)
+        period = bridge_period(folder)
     except (OSError, ValueError) as error:
         report.miss("recording", str(error))
         return report
@@ -1358,6 +1474,7 @@ def check(folder, quiet=False):
         check_alarms(report, scenario, record, timeline, model, delivered, summary, used_edges)
         model.encoder_offsets.note()
     check_spurious_edges(report, scenario, record, timeline, used_edges)
+    check_line_turns(report, record, timeline, models, period)
     check_stops(report, scenario, record, timeline)
     check_raw(report, scenario, record, timeline, models, summary)
     counters = check_totals(report, scenario, record, timeline, summary)

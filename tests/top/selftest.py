@@ -19,6 +19,7 @@ RAW_TYPE = 0x91
 EVENT_TYPE = 0x94
 READ_RESPONSE = 0x82
 WRITE_RESPONSE = 0x81
+WORD_PS = 10_000
 
 
 def edit_packet(folder, kind, edit, which=0):
@@ -52,6 +53,28 @@ def drop_line(folder, beam, shot):
             path.write_text("\n".join(lines) + "\n")
             return
     raise LookupError(f"no line of beam {beam} shot {shot}")
+
+
+def delay_line(folder, beam, shot):
+    """Move the first line packet of one beam and shot to just after the next line of the other beam."""
+    path = folder / "packets.txt"
+    lines = path.read_text().splitlines()
+
+    def line_of(text):
+        fields = text.split()
+        words = [int(w, 16) for w in fields[4:]]
+        if fields[0] != "P" or words[0] & 0xFF != LINE_TYPE:
+            return None
+        return words[2] & 1, words[4] << 16 | words[5], int(fields[2])
+
+    moved = next(n for n, text in enumerate(lines) if line_of(text) and line_of(text)[:2] == (beam, shot))
+    passed = next(n for n in range(moved + 1, len(lines)) if line_of(lines[n]) and line_of(lines[n])[0] != beam)
+    fields = lines[moved].split()
+    start = line_of(lines[passed])[2] + WORD_PS
+    fields[1], fields[2] = str(start), str(start + (int(fields[3]) - 1) * WORD_PS)
+    lines.insert(passed + 1, " ".join(fields))
+    del lines[moved]
+    path.write_text("\n".join(lines) + "\n")
 
 
 def set_word(index, value=None, xor=None):
@@ -89,6 +112,7 @@ CORRUPTIONS = [
     ("line drop count", "line", lambda f: edit_packet(f, LINE_TYPE, set_word(12, value=1), 3)),
     ("line encoder count", "encoder", lambda f: edit_packet(f, LINE_TYPE, set_word(8, xor=0x0100), 4)),
     ("line missing", "line", lambda f: drop_line(f, 0, 9), "top_wedge_reflectors"),
+    ("beam 1 line after the next beam 0 line", "line turn", lambda f: delay_line(f, 1, 2)),
     ("response status", "response", lambda f: edit_packet(f, WRITE_RESPONSE, set_word(3, value=1), 5)),
     ("read data", "response", lambda f: edit_packet(f, READ_RESPONSE, set_word(5, xor=0x0002))),
     ("chip event lost address", "chip event", lambda f: edit_packet(f, EVENT_TYPE, set_word(6, xor=0x0010))),
