@@ -100,3 +100,29 @@ top-retention-selftest: $(TOP_SIM)
 	@$(foreach case,$(TOP_RETENTION_CASES),grep -m 1 "$(TOP_RETENTION_ERROR_$(case))" $(TOP_RETENTION_DIR)/$(case)/sim.log || \
 	  { echo "top-retention-selftest: $(case) failed without the expected SDRAM model error"; exit 1; };)
 	@echo "top-retention-selftest: the SDRAM model stops on both refresh pauses, as it must"
+
+# Planted fault in the line turn: a copy of rtl/ whose transmitter never lets beam 1 go first when both beams
+# have a line ready (sed script tests/cases/line_turn_host_tx.sed), and the CI case must fail on it with a
+# line-turn miss. Outside CI.
+TOP_TURN_DIR  := $(TOP_DIR)/line_turn
+TOP_TURN_MISS := ^MISS $(TOP_CI_CASES) line turn
+
+.PHONY: top-line-turn-selftest
+
+$(TOP_TURN_DIR)/obj/Vtb_top: tests/cases/line_turn_host_tx.sed $(TOP_MODELS) $(RTL_SOURCES) $(wildcard rtl/generated/*.svh) mk/top_tb.mk
+	rm -rf $(TOP_TURN_DIR) && mkdir -p $(TOP_TURN_DIR)
+	cp -r rtl $(TOP_TURN_DIR)/rtl
+	sed -f $< rtl/host_tx.sv > $(TOP_TURN_DIR)/rtl/host_tx.sv
+	@test "$$(diff rtl/host_tx.sv $(TOP_TURN_DIR)/rtl/host_tx.sv | grep -c '^>')" -eq 1 || \
+	  { echo "top-line-turn-selftest: $< does not change exactly one line of rtl/host_tx.sv"; exit 1; }
+	verilator --binary --timing --timescale 1ps/1fs --threads 1 --build-jobs 3 -MAKEFLAGS OPT_FAST=-O2 -Wno-fatal -Wno-lint \
+	  -Wno-style '+define+TB_FPGA_DRIVE=$(TOP_DRIVE)' -I$(TOP_TURN_DIR)/rtl -I$(TOP_TURN_DIR)/rtl/generated \
+	  --top-module tb_top -Mdir $(TOP_TURN_DIR)/obj -o Vtb_top $(TOP_MODELS) \
+	  $(patsubst rtl/%,$(TOP_TURN_DIR)/rtl/%,$(RTL_SOURCES))
+
+top-line-turn-selftest: $(TOP_TURN_DIR)/obj/Vtb_top
+	@if $(PYTHON) tests/top/run.py --sim $< --build $(TOP_TURN_DIR) $(TOP_CI_CASES); then \
+	  echo "top-line-turn-selftest: the CI case passed with beam 0 always first"; exit 1; fi
+	@grep -m 3 "$(TOP_TURN_MISS)" $(TOP_TURN_DIR)/$(TOP_CI_CASES)/check.log || \
+	  { echo "top-line-turn-selftest: the fault failed the case without a line-turn miss"; exit 1; }
+	@echo "top-line-turn-selftest: the CI case fails on a line-turn miss with beam 0 always first, as it must"

@@ -1,0 +1,1 @@
+s/^        if (chosen_source == LINE1)$/        if (!(chosen_source == LINE1))/

@@ -38,6 +38,7 @@ It runs every target in `TEST_TARGETS` (`tools/run_tests.py`) and closes with a 
 | `make fourstate` | a four-state run of the top level in Icarus, no unknown value on any of the 24 outputs after reset, outside CI (about 15 minutes) |
 | `make top-coverage` | every top-level case on a line-coverage build and the RTL's line figure (`tools/coverage_report.py`, at least 90%), outside CI (about 35 minutes on three cores) |
 | `make top-first-sample-selftest` | the CI case must fail on copies of the RTL that lose sample 0 in the decoder or the raw bank, outside CI (about 7 minutes) |
+| `make top-line-turn-selftest` | the CI case must fail with a line-turn miss on a copy of the RTL whose transmitter sends beam 0 first whenever both beams have a line ready, outside CI (about 3 minutes) |
 | `make top-retention-selftest` | the SDRAM model must stop a run on refresh pauses beyond the controller's slack, outside CI (about 3 minutes) |
 | `make path-causes` | cause class of every late endpoint group of the full-size seeds (`tools/path_causes.py`), outside CI; `PATHS_RUN` names another run's folder |
 | `make capture-bel` | chip 3 clocking trials through nextpnr, outside CI (about 2 minutes) |
