@@ -796,8 +796,8 @@ Output order
 ~~~~~~~~~~~~
 
 Board packets are never interleaved: once a packet's word 0 is on the bus, its other words follow before
-any other packet starts. The next packet is chosen as the last word of the packet before it enters the 16-word
-transmit buffer, and of the packets that are ready then, the first in this order goes next:
+any other packet starts. The next packet is chosen from the packets that are ready in the cycle before the last
+word of the packet before it enters the 16-word transmit buffer, and the first of them in this order goes next:
 
 1. responses, in request order
 2. alarm reports
