@@ -50,14 +50,15 @@ every stage depends on the content of its inputs, so a fresh checkout rebuilds e
 
 ## Status
 
-Figures below come from the runs named with them. The RTL of the current release attempt is that of commit
-d409f07, which mends a be reset that cut the line on the bus, a stop that let a committed shot fire and a reserved
-shot table bit that was stored. The twelfth full-size run was made from a clean clone of d409f07, and the full
-top-level set, coverage, the four-state run and the full-length runs from a clean clone of 903fa20, whose RTL is
-the same. Later commits add the case `top_stop_large_lead` with its checker rule (run on the same RTL, not in a
-clean clone), the netlist form of the slice check (the netlist smoke test passes from a clean clone of f7c0dec),
-documents and run records. Release 1.0 is not declared: no seed of the twelfth run routed, and `make top-long`
-fails (see Open).
+Figures below come from the runs named with them. The RTL of the current release attempt is that of commit d409f07,
+which mends a be reset that cut the line on the bus, a stop that let a committed shot fire and a reserved shot
+table bit that was stored. The twelfth full-size run was made from a clean clone of d409f07, and the full top-level
+set, coverage, the four-state run and the full-length runs from a clean clone of 903fa20, whose RTL is the same.
+Later commits add the case `top_stop_large_lead` with its checker rule (run on the same RTL, not in a clean clone),
+the netlist form of the slice check (the netlist smoke test passes from a clean clone of f7c0dec), the checks that
+the two beams' lines take turns on the bus, with a longer stall in the CI case (run on the RTL of 0154ba6, which
+differs from d409f07 only in how one back-end term is written), documents and run records. Release 1.0 is not
+declared: no seed of the twelfth run routed, and `make top-long` fails (see Open).
 
 Met so far:
 
@@ -71,11 +72,11 @@ Met so far:
 | Line coverage of the RTL by the top-level set | 96.29% (4,132 of 4,291 lines) at 903fa20 over 30 cases, clean clone, target 90%; 96.17% at 080f1cc, where the lines not covered are listed with their reasons in `runs/coverage.rst` (`make top-coverage`) |
 | Netlist smoke test | the CI case on the synthesized netlist of the whole image passes at f7c0dec (clean clone, RTL of d409f07): 14 lines bit-exact to the model, 16 alarm reports, one raw shot, and every slice's valid pipeline inputs equal to slice 0's (`make netlist-smoke`, 536 s of simulation after an 11-minute build) |
 | Four-state run in Icarus | no x or z on any of the 24 outputs after reset, 1,073,915 port checks, at 903fa20 (`make fourstate`, clean clone) |
-| Top-level CI case (`make top-test`) | stalls, bad packets, a chip loss and rejoin, resets of be, sd, dp and usb, drifting chip phase: every line bit-exact |
+| Top-level CI case (`make top-test`) | stalls, bad packets, a chip loss and rejoin, resets of be, sd, dp and usb, drifting chip phase: every line bit-exact; the lines that a 300 us stall holds take turns between the beams (14 line packets judged, 3 of them chosen with both beams waiting, at 9824ea3), and a copy of the RTL whose transmitter always sends beam 0 first fails the case with a line-turn miss (`make top-line-turn-selftest` at 9824ea3, 167 s) |
 | Clock frequencies of the image | every clock that nextpnr derives from the image's own clock block (PLLs A to D) equals its required frequency in `flow/clocks.txt` within 0.05%, and copies with a wrong divider in PLL A or PLL D fail the check and the gate (`make clock-block-test clock-divider-test`, CI); the twelfth run's four placements timed exactly the listed clocks |
 | Murphi models of the link, law buffer and raw ring | all three complete their search with no error, 15 planted rule breaks caught (`make model`, outside CI) |
 | Pin plan | every port on a ball of the LFE5U-85F CABGA381, checked, and a pin-fit top packed, placed, routed and packed into a bitstream (`make pins-test pins-fit`) |
-| Unit testbenches against the bit-exact model | focus generators, slices and sums, back-end, capture and decoder, sequencer, SDRAM and DMA, host link, queue link, crossing library: all pass (`make test`, 39 of 39 targets at 903fa20) |
+| Unit testbenches against the bit-exact model | focus generators, slices and sums, back-end, capture and decoder, sequencer, SDRAM and DMA, host link, queue link, crossing library: all pass (`make test`, 39 of 39 targets at 903fa20 and at 9824ea3). The host link testbench holds the two beams' lines to their turns at the transmitter's queue ports (47 of 48 line choices of its back-pressure case with both beams waiting), and `make host-mutants` (outside CI) catches all 22 planted bugs at 9824ea3, the two in the line turn among them |
 | Whole image synthesized and packed for the device (CI) | 66,963 of 83,640 logic cells (80.1%), 63,111 flip-flops (75.5%), 184 of 208 DP16KD, 136 of 156 MULT18X18D at d409f07 (twelfth run's placement log); clean-clone CI runs with an empty HOME at 57cf5ef and 79c1315 passed 36 of 36 targets in about 14 minutes each |
 | Out-of-context timing, a third above each clock | host link 151.0 to 158.3 MHz (133) at fe43dca; back-end 139.2 to 150.6 MHz (107) at e58be95; SDRAM controller alone on its pins 163.4 MHz and the whole SDRAM side 147.7 to 157.9 MHz (133) at dd65320; at c3a021e: focus 173.8 to 190.0 MHz (160), capture and decoders 173.9 to 192.5 MHz (160), sequencer group 165.5 to 171.8 MHz (160); earlier: slice 222.3 to 228.8 MHz (160), sums 356.3 to 359.6 MHz (160); see `runs/ooc_*.rst` |
 | Hold | met on every routed seed of the seventh, eighth, ninth and eleventh runs (ten routes) and on the tenth run's trial route, read from nextpnr's check after the route; the hold case is reported at -6.24 ns (`make hold-case-test`) |
@@ -122,6 +123,10 @@ Open (see Known issues):
 | Sequencer mutants out of date | `make sequencer-mutants` (outside CI) at 6d06478 catches every planted bug it can plant, but three rows (`second_host_command`, `read_waits_for_stop`, `table_write_while_running`) no longer find their text in the dp register block since its restructure, so the target fails with 3 not run |
 | Alarm of a cancelled shot at LEVEL 0 | a beam that a large lead starts before the fire reads only zeros, so a gate at LEVEL 0 crosses on the first sample of its window before the fire; when a stop then cancels that shot, its alarm pin and report have already been given (`top_stop_large_lead`, Interface specification, sequencer). No other LEVEL can cross there |
 | Chip event against a dp reset | the chip event queue's reader side takes the dp reset asynchronously in the usb clock, so a dp reset within a setup window of the cycle in which the transmitter takes an event could give a wrong event packet; found by reading the RTL, not seen in a run |
+| Reach of the line-turn check | the top-level checker can judge a line's turn only where a later line of the other beam was certainly complete before the choice, which happens while the host holds off board words; with the checker of 22cf3cc on the RTL of 0154ba6, `top_ci_short` gave 3 such choices of 14 judged, `top_host_pause` 41 of 73, `top_reset_each_domain` 1 of 44 and the other 28 cases of the set none. The host link testbench checks the turns at the transmitter's queue ports, where every choice can be judged |
+| Completion bound of the be reset rule | the checker bounds when a line is complete, for the lines that a be reset must not clear, per beam and law only, while the lead, and so the line's time after its fire, follows the chip-present mask; across a chip loss it could report a line that was not yet complete. Found by reading the checker, not seen in a run. The line-turn rule keys its bound by the chip masks and flags as well |
+| Host testbench and usb resets | the host link testbench's line writer does not see its line queue cleared by a usb reset, so no case of that testbench resets usb while a line is being written |
+| First-sample selftest out of date | `make top-first-sample-selftest` (outside CI) stops at its one-line check at 9824ea3: its sed scripts no longer match any line of `rtl/golay_decoder.sv` and `rtl/raw_bank.sv`, which changed in the decoder's and the raw bank's restructures, so the CI case has not been run on copies that lose sample 0 since then |
 | Planted faults | rows that a check misses stay in `tests/planted_faults.tsv` and fail `faults-test` until the check is improved; F004 left the table because its line is gone, and F011 was drawn in its place |
 | SDRAM mutant missed | `make sdram-mutants` (outside CI) catches 19 of 20 planted bugs at dd65320; `short_tRCD` is no longer caught, because the controller's new wait for an empty stage A also covers the shortened activate-to-read time, and the row stays in the list (`runs/ooc_sdram.rst`) |
 | Chip 3 rejoin time | chip 3's capture waits for PLL D's LOCK, and with t_LOCK at 15 ms (assumed, the data sheet's table has not been read) it is present again up to about 153 shots after its bit clock returns at 10,000 shots/s, against 100; no option with a divider of its own keeps the frozen pinout on dedicated clock routes (Design specification, section Chip loss and realignment, `make capture-bel`) |
