@@ -299,9 +299,14 @@ def note_reset_spans(report, record):
                             f"({(mark.time - start) / US:.1f} us)")
 
 
+def asserted_times(record, domain):
+    """Every time a domain's reset asserted inside the FPGA, soft or not."""
+    return sorted(m.time for m in record.marks if m.keyword == "RESET_ASSERTED" and m.args and m.args[0] == domain)
+
+
 def reset_assertions(scenario, record, timeline, domain):
     """Time at which each soft reset of a domain asserted inside the FPGA."""
-    asserted = sorted(m.time for m in record.marks if m.keyword == "RESET_ASSERTED" and m.args and m.args[0] == domain)
+    asserted = asserted_times(record, domain)
     times = []
     for item in scenario.values["resets"]:
         sent = timeline.sent.get(item["seq"])
@@ -770,8 +775,7 @@ def check_line_turns(report, record, timeline, models, period):
     transmit buffer, so the choice of a packet comes no earlier than the bus time of the word TURN_WORDS
     before its word 0."""
     fires = {m.run: {f.shot: f.edge for f in m.shots} for m in models if m is not None}
-    usb_resets = sorted(m.time for m in record.marks if m.keyword == "RESET_ASSERTED" and m.args and
-                        m.args[0] == "usb")
+    usb_resets = asserted_times(record, "usb")
 
     # Stream position of each packet
     first_words = []
@@ -804,15 +808,12 @@ def check_line_turns(report, record, timeline, models, period):
         return (run, packet.beam, packet.law_index, packet.present_mask, packet.lost_mask, packet.rejoined_mask,
                 packet.chips_changed, packet.chip_lost, packet.late), edge
 
+    keys = [key_of(item) for _, item, _ in lines]
     complete = {}
-    for _, item, _ in lines:
-        key, edge = key_of(item)
+    for (_, item, _), (key, edge) in zip(lines, keys):
         if key is not None:
             complete[key] = min(complete.get(key, math.inf), item.start - edge)
-    done = []
-    for _, item, _ in lines:
-        key, edge = key_of(item)
-        done.append(math.inf if key is None else edge + complete[key])
+    done = [math.inf if key is None else edge + complete[key] for key, edge in keys]
 
     judged = both = skipped = 0
     last = None

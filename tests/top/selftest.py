@@ -13,13 +13,13 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "tests" / "top"))
 
 import check  # noqa: E402
+import emulate  # noqa: E402
 
 LINE_TYPE = 0x90
 RAW_TYPE = 0x91
 EVENT_TYPE = 0x94
 READ_RESPONSE = 0x82
 WRITE_RESPONSE = 0x81
-WORD_PS = 10_000
 
 
 def edit_packet(folder, kind, edit, which=0):
@@ -70,8 +70,8 @@ def delay_line(folder, beam, shot):
     moved = next(n for n, text in enumerate(lines) if line_of(text) and line_of(text)[:2] == (beam, shot))
     passed = next(n for n in range(moved + 1, len(lines)) if line_of(lines[n]) and line_of(lines[n])[0] != beam)
     fields = lines[moved].split()
-    start = line_of(lines[passed])[2] + WORD_PS
-    fields[1], fields[2] = str(start), str(start + (int(fields[3]) - 1) * WORD_PS)
+    start = line_of(lines[passed])[2] + emulate.WORD
+    fields[1], fields[2] = str(start), str(start + (int(fields[3]) - 1) * emulate.WORD)
     lines.insert(passed + 1, " ".join(fields))
     del lines[moved]
     path.write_text("\n".join(lines) + "\n")
