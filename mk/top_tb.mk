@@ -62,16 +62,22 @@ TOP_FIRST_MISS_raw_bank      := ^MISS top_ci_short raw .* sample 0 expected
 
 .PHONY: top-first-sample-selftest
 
-$(TOP_FIRST_DIR)/%/obj/Vtb_top: tests/cases/first_sample_%.sed $(TOP_MODELS) $(RTL_SOURCES) $(wildcard rtl/generated/*.svh) mk/top_tb.mk
-	rm -rf $(TOP_FIRST_DIR)/$* && mkdir -p $(TOP_FIRST_DIR)/$*
-	cp -r rtl $(TOP_FIRST_DIR)/$*/rtl
-	sed -f $< rtl/$*.sv > $(TOP_FIRST_DIR)/$*/rtl/$*.sv
-	@test "$$(diff rtl/$*.sv $(TOP_FIRST_DIR)/$*/rtl/$*.sv | grep -c '^>')" -eq 1 || \
-	  { echo "top-first-sample-selftest: $< does not change exactly one line of rtl/$*.sv"; exit 1; }
+# Copy of rtl/ in folder $(1) with the sed script $(2) changing exactly one line of $(3), built like the
+# testbench; $(4) names the target in the message
+define TOP_PLANTED_BUILD
+	rm -rf $(1) && mkdir -p $(1)
+	cp -r rtl $(1)/rtl
+	sed -f $(2) $(3) > $(1)/$(3)
+	@test "$$(diff $(3) $(1)/$(3) | grep -c '^>')" -eq 1 || \
+	  { echo "$(4): $(2) does not change exactly one line of $(3)"; exit 1; }
 	verilator --binary --timing --timescale 1ps/1fs --threads 1 --build-jobs 3 -MAKEFLAGS OPT_FAST=-O2 -Wno-fatal -Wno-lint \
-	  -Wno-style '+define+TB_FPGA_DRIVE=$(TOP_DRIVE)' -I$(TOP_FIRST_DIR)/$*/rtl -I$(TOP_FIRST_DIR)/$*/rtl/generated \
-	  --top-module tb_top -Mdir $(TOP_FIRST_DIR)/$*/obj -o Vtb_top $(TOP_MODELS) \
-	  $(patsubst rtl/%,$(TOP_FIRST_DIR)/$*/rtl/%,$(RTL_SOURCES))
+	  -Wno-style '+define+TB_FPGA_DRIVE=$(TOP_DRIVE)' -I$(1)/rtl -I$(1)/rtl/generated \
+	  --top-module tb_top -Mdir $(1)/obj -o Vtb_top $(TOP_MODELS) \
+	  $(patsubst rtl/%,$(1)/rtl/%,$(RTL_SOURCES))
+endef
+
+$(TOP_FIRST_DIR)/%/obj/Vtb_top: tests/cases/first_sample_%.sed $(TOP_MODELS) $(RTL_SOURCES) $(wildcard rtl/generated/*.svh) mk/top_tb.mk
+	$(call TOP_PLANTED_BUILD,$(TOP_FIRST_DIR)/$*,$<,rtl/$*.sv,top-first-sample-selftest)
 
 top-first-sample-selftest: $(foreach unit,$(TOP_FIRST_UNITS),$(TOP_FIRST_DIR)/$(unit)/obj/Vtb_top)
 	@for unit in $(TOP_FIRST_UNITS); do \
@@ -110,15 +116,7 @@ TOP_TURN_MISS := ^MISS $(TOP_CI_CASES) line turn
 .PHONY: top-line-turn-selftest
 
 $(TOP_TURN_DIR)/obj/Vtb_top: tests/cases/line_turn_host_tx.sed $(TOP_MODELS) $(RTL_SOURCES) $(wildcard rtl/generated/*.svh) mk/top_tb.mk
-	rm -rf $(TOP_TURN_DIR) && mkdir -p $(TOP_TURN_DIR)
-	cp -r rtl $(TOP_TURN_DIR)/rtl
-	sed -f $< rtl/host_tx.sv > $(TOP_TURN_DIR)/rtl/host_tx.sv
-	@test "$$(diff rtl/host_tx.sv $(TOP_TURN_DIR)/rtl/host_tx.sv | grep -c '^>')" -eq 1 || \
-	  { echo "top-line-turn-selftest: $< does not change exactly one line of rtl/host_tx.sv"; exit 1; }
-	verilator --binary --timing --timescale 1ps/1fs --threads 1 --build-jobs 3 -MAKEFLAGS OPT_FAST=-O2 -Wno-fatal -Wno-lint \
-	  -Wno-style '+define+TB_FPGA_DRIVE=$(TOP_DRIVE)' -I$(TOP_TURN_DIR)/rtl -I$(TOP_TURN_DIR)/rtl/generated \
-	  --top-module tb_top -Mdir $(TOP_TURN_DIR)/obj -o Vtb_top $(TOP_MODELS) \
-	  $(patsubst rtl/%,$(TOP_TURN_DIR)/rtl/%,$(RTL_SOURCES))
+	$(call TOP_PLANTED_BUILD,$(TOP_TURN_DIR),$<,rtl/host_tx.sv,top-line-turn-selftest)
 
 top-line-turn-selftest: $(TOP_TURN_DIR)/obj/Vtb_top
 	@if $(PYTHON) tests/top/run.py --sim $< --build $(TOP_TURN_DIR) $(TOP_CI_CASES); then \
